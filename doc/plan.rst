@@ -1,0 +1,310 @@
+Phenakite-AZB plan
+==================
+
+Phenakite-AZB sits in front of the transform, quantizer and rate lanes of the
+encoder core. For every prediction candidate it decides, for each 4x4 block
+and for each 8x8, 16x16 and 32x32 TU, whether HEVC's forward transform and
+quantizer would leave every coefficient of the TU at zero. The lanes behind it
+then skip the work for those TUs. It is one flat ASAP7 hard macro, top module
+``azb_top``, closed at 889 ps (1.125 GHz) at SS 0.63 V 100 C, and placed eight
+times on the chip as it is.
+
+The ports and everything that is seen at them are in doc/interface.rst. This
+note gives the arithmetic, the pipeline, the memories and the physical plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - job
+   * - ``azb_sequencer``
+     - input register, beat index, TU ends, region numbers, credit, stream
+       errors
+   * - ``azb_qp_scale``
+     - f(QP mod 6) and qbits for each TU size, one copy per lane
+   * - ``azb_lane``
+     - one candidate's datapath, from the input register to the write stage
+   * - ``azb_hadamard4``
+     - 4x4 Hadamard, absolute sum (SATD) and residual sum of a block
+   * - ``azb_dct_lowfreq``
+     - the three lowest coefficients of the HEVC 4x4 DCT
+   * - ``azb_bound_accum``
+     - SATD and residual sums for 8x8, 16x16 and 32x32 TUs, and the bounds
+   * - ``azb_threshold``
+     - the exact zero test of every bound, proven and likely, every size
+   * - ``azb_pack``
+     - the buffer's write stage, which pairs two blocks into one entry
+   * - ``azb_decision_ram``
+     - wrapper of ``fakeram_256x64``, one per lane
+   * - ``azb_scoreboard``
+     - issue lists, region and order tracking, reads, gate-mask stream
+   * - ``azb_issue_ram``
+     - wrapper of ``fakeram7_256x32``, two
+   * - ``azb_ring_node``
+     - ring registers, forwarding, commit handshake on the ring side
+   * - ``azb_settings``
+     - pending set and shadow banks on the core side
+   * - ``azb_clock_gate``, ``azb_sync``, ``azb_reset_sync``
+     - ICG, two-flop synchronizer, reset synchronizer
+
+Quantizer arithmetic
+--------------------
+
+The block models HEVC's forward transform for 10-bit video (11-bit residual,
+-1024 to 1023) and its scalar quantizer. For a TU of size N (log2 size n):
+
+- first transform stage shift s1 = n + 1, second stage shift s2 = n + 6, each
+  stage rounding as ``(x + 2^(s-1)) >> s``;
+- qbits = 14 + floor(QP/6) + 5 - n, so 17 to 27 for 4x4 and 14 to 24 for
+  32x32 (QP is the quantizer's QP after the bit-depth offset, 0 to 63);
+- f = {26214, 23302, 20560, 18396, 16384, 14564}[QP mod 6];
+- the rounding offset is the lane's 9-bit fraction shifted left by qbits - 9.
+
+A coefficient C quantizes to zero exactly when ``|C| * f + offset < 2^qbits``.
+A TU is zero when its largest coefficient magnitude passes that test, so a
+bound B with B >= max|C| that passes proves the TU zero.
+
+Proven bound
+~~~~~~~~~~~~
+
+Let S be the sum of the SATDs of the TU's 4x4 blocks, where the SATD of a
+block X is the plain sum of ``|H X H^T|`` with the 4x4 Hadamard H (entries
++1 and -1, no normalization).
+
+Each coefficient of an NxN TU is a sum over its 4x4 blocks of
+``a^T X_k b``, where a and b are 4-sample pieces of two DCT basis rows. With
+``X = H^T (H X H^T) H / 16``, each term is at most
+``max|Ha| * max|Hb| * SATD_k / 16``. Let M be the largest ``max|Ha|`` over
+every basis row and piece of the N-point HEVC matrix (M = 256, 256, 327 and
+353 for N = 4 to 32). The exact transform is then at most
+``M^2 / 16 / 2^(s1+s2) * S``, a factor of 2, 1/2, 0.20395 and 0.05942. Each
+stage's rounding adds at most 1/2, and the first stage's error is scaled by the
+largest row sum of the second stage's basis (64 N) over 2^s2, another 1/2. The
+integer result therefore satisfies ``|C| <= factor * S + 1``. We round the
+factor up to a fraction with a small numerator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - TU
+     - proven bound
+     - factor used
+   * - 4x4
+     - ``2*S + 1``
+     - 2 (exact)
+   * - 8x8
+     - ``((S + 1) >> 1) + 1``
+     - 1/2 (exact)
+   * - 16x16
+     - ``((S*209 + 1023) >> 10) + 1``
+     - 209/1024 = 0.204102 >= 0.203951
+   * - 32x32
+     - ``((S*61 + 1023) >> 10) + 1``
+     - 61/1024 = 0.059570 >= 0.059418
+
+A flat block meets the bound exactly for 4x4 and 8x8, so the bound is as tight
+as a SATD bound can be there. Widths: a block's SATD is at most 65,536 (17
+bits), and S is at most 2^18, 2^20 and 2^22 for 8x8, 16x16 and 32x32.
+
+Likely bound
+~~~~~~~~~~~~
+
+The likely bound uses the exact low-frequency coefficients of HEVC's
+transform and may be below the true maximum:
+
+- 4x4: the largest of ``|C00|``, ``|C01|`` and ``|C10|`` of the block's HEVC
+  4x4 transform, with both stages' rounding. With row sums r_y and
+  ``E1_y = (83 x_y0 + 36 x_y1 - 36 x_y2 - 83 x_y3 + 4) >> 3``:
+  ``C00 = 2 * sum(x)``,
+  ``C01 = (64 * sum_y E1_y + 128) >> 8``,
+  ``C10 = (8 * (83 r_0 + 36 r_1 - 36 r_2 - 83 r_3) + 128) >> 8``.
+- NxN for N >= 8: the magnitude of the TU's DC coefficient, which the two
+  stages give exactly from the residual sum s of the TU:
+  ``DC8 = (s + 1) >> 1``, ``DC16 = (s + 4) >> 3``, ``DC32 = (s + 16) >> 5``.
+
+Every likely bound is at most the largest coefficient, so a proven verdict
+implies the likely one.
+
+Narrowed exact compare
+~~~~~~~~~~~~~~~~~~~~~~
+
+f is at least 14,564 and qbits is at most 27, 26, 25 and 24 for N = 4 to 32,
+so a bound of 2^14, 2^13, 2^12 or 2^11 or more can never pass
+(``2^14 * 14564 > 2^27``). The test of bound B at size N is therefore
+
+``zero = (B >> W) == 0 && (B[W-1:0] * f + (offset << (qbits - 9))) >> qbits == 0``
+
+with W = 14, 13, 12 and 11. It is exact for every B, and the multiplier is
+14x15 bits at most. Each lane has eight of these compares (two bounds, four
+sizes).
+
+Verdicts
+~~~~~~~~
+
+A verdict bit of 1 means "the TU quantizes to zero". Each is forced to 0 when
+its ``VERDICT_EN`` bit is clear or the lane is disabled for the block's
+region. TU ends within a component, by block index i in the component:
+4x4 every block, 8x8 when ``i mod 4 = 3``, 16x16 when ``i mod 16 = 15``,
+32x32 when i = 63 (luma only). Chroma has no 32x32 TU.
+
+Decision record
+---------------
+
+Beat b of a region (0 to 95) goes to entry ``b >> 1`` of its half, so luma pair
+k is entry k, Cb pair k is entry 32 + k and Cr pair k is entry 40 + k. The
+address is ``{half, 1'b0, entry[5:0]}``. One 64-bit record per pair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - 15:0
+     - SATD of the even block, saturated at 65,535
+   * - 31:16
+     - SATD of the odd block, saturated
+   * - 32, 33
+     - even block 4x4: proven, likely
+   * - 34, 35
+     - odd block 4x4: proven, likely
+   * - 36, 37
+     - 8x8 TU ending at the odd block: proven, likely (0 where none ends)
+   * - 38, 39
+     - 16x16 TU ending at the odd block: proven, likely
+   * - 40, 41
+     - 32x32 TU ending at the odd block: proven, likely
+   * - 63:42
+     - S of the largest TU that ends at the odd block, saturated at
+       2^22 - 1, or 0 where no TU larger than 4x4 ends there
+
+A disabled lane writes every record with all 64 bits zero.
+
+Pipeline and latency
+--------------------
+
+Stage k is the register loaded at the k-th rising edge after the edge that
+samples a block at the pins (stage 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - 0
+     - input register (sequencer and lanes), beat index, TU ends
+   * - 1
+     - Hadamard row pass, DCT row terms, row sums
+   * - 2
+     - Hadamard column pass, DCT column terms
+   * - 3
+     - absolute values, adder tree 16 to 4
+   * - 4
+     - SATD and residual sum of the block, low-frequency magnitudes
+   * - 5
+     - accumulate 8x8, 16x16 and 32x32 sums, form every bound
+   * - 6
+     - narrowed multiplies to carry-save, offset aligned
+   * - 7
+     - final add and compare, verdict enables
+   * - 8
+     - write stage (pack register): the block's record half joins its pair
+   * - 9
+     - SRAM write edge of a complete pair
+
+Every TU's verdicts enter the write stage at stage 8, whatever its size, so
+the verdict latency is 8 cycles, inside the specification's 12. The written
+pointer advances per block at the write stage. A request waiting for a pair
+whose odd block is in the write stage is served from the pack register in the
+cycle of the SRAM write, without a read slot. Gaps in ``res_valid`` only
+lengthen the even block's wait in the pack register.
+
+The transform lanes outside delay their copy of the residual by 8 cycles to
+line up with the verdicts at the write stage.
+
+Memories
+--------
+
+Decision buffers, one ``fakeram_256x64`` per lane (16.72 x 42 um, pins on
+the west edge on M4, clock-to-output 218 ps, setup and hold 50 ps). Address
+bit 7 is the half. Its Liberty is a typical-only view, so every figure that
+rests on it is an estimate. A write takes the port in the cycle that a pair
+completes (every other beat while the stream runs), and the other cycles are
+read slots. Writes always win, because the stream cannot be held. The model
+reads the old record when a read and a write meet on one address, which the
+scoreboard never does.
+
+Issue lists, two ``fakeram7_256x32`` (8.36 x 42 um). List r mod 2 takes order
+r from the link while the scoreboard reads the other. When the link writes
+the list that the scoreboard is reading, the write takes the port and the read
+waits one cycle.
+
+Region handoff
+--------------
+
+Each half records the region that it holds, the blocks written and whether
+the region is closed (96 beats, or cut short). Each list records its order's
+length and whether it is closed. Half and list r mod 2 are freed together when
+order r has been answered in full and region r is closed with every accepted
+block written. Order r is served when half r mod 2 holds region r. If region r
+has started and the half does not hold it, the region was dropped, and its
+requests are answered with zeros. Region numbers are 8 bits, and a dropped
+region is recognised while the controller is fewer than 128 regions behind
+the stream.
+
+The handoff was model-checked before the scoreboard RTL was written (section
+"Protocol models").
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 28 36
+
+   * - clock
+     - mode
+     - period
+     - uncertainty (hold, setup)
+   * - ``clk``
+     - ``func``
+     - 0.889 ns
+     - 8 ps, 25 ps
+   * - ``ring_clk``
+     - ``func``
+     - 4.0 ns, asynchronous
+     - 8 ps, 100 ps
+   * - both
+     - ``shift``
+     - 5.0 ns
+     - as in ``func``
+
+- Setup at SS with maximum RC, hold at SS and FF with minimum RC at FF. 5% OCV
+  derate early and late on cells and nets, 10% on the SRAMs, whose views are
+  typical only.
+- Port budgets count from the mean clock arrival at the registers.
+- Each domain has a reset synchronizer of two flops with an asynchronous
+  clear. The logic sees a synchronous reset, since no ASAP7 scan flop has an
+  asynchronous one. Datapath registers have no reset. In ``test_mode`` the pin
+  reset replaces the synchronized one.
+- The handshake outputs are forced low by the synchronizer's output. The
+  asserting edge reaches them through the synchronizer's clear pin, which has
+  the only reset timing exception (falling edge of the reset pin to those
+  outputs). The release comes from the synchronizer's clocked output and is
+  timed to the ports like any other path.
+- Full scan with SDFH flops: 16 chains in the ``clk`` domain and one in the
+  ``ring_clk`` domain, stitched by placement. Clock gates are ICGs behind
+  ``azb_clock_gate``, per lane and pipeline group, with their test enable on
+  ``scan_en``.
+
+Protocol models
+---------------
+
+``make model`` runs two Murphi models in model/murphi (rumur), outside CI.
+Their findings are listed in doc/design_review.rst.
