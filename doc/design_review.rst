@@ -1,0 +1,166 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reading it against
+the requirements, working concrete cases through it and recomputing its
+budgets. A second round of cases (R2-1 to R2-5) came later from the same
+sources. Each row gives the failing case, its severity, the change that the
+specification now carries, and the testbench run or flow run that covers it.
+Bench runs are named by their ``+test=`` plusarg in design.json.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - A core reset in mid-region after the generator spent its one credit
+       leaves neither side able to start again, or a pulse-type credit is
+       counted twice across the reset and a half in use is overwritten.
+     - serious
+     - ``res_credit`` is a level, high while a free half is reserved, and a
+       core reset also restarts the generator and the controller.
+     - bench ``core_reset``
+   * - DR-2
+     - A short order (one pair) issues its last request while the Cb and Cr
+       pairs of its region are still being written. The half is freed early
+       and a later order reads the old region's records as its own.
+     - serious
+     - A half and its list are freed together only when the order has been
+       answered and the region is closed with every accepted block written.
+       Each half records the region that it holds.
+     - bench ``orders``, Murphi ``azb_handoff``
+   * - DR-3
+     - A ring reset after an odd number of commits flips a toggle-type
+       request and the core copies reset values. A ring write just after a
+       commit lands in registers that the core is copying.
+     - serious
+     - Four-phase request and acknowledge as levels. The commit copies the
+       staging registers into a held bank with no reset, frozen until the
+       acknowledge. A ring reset clears only the ring side.
+     - bench ``ring_reset``, ``commit``
+   * - DR-4
+     - New settings loaded at the first beat of region r+1 reach the Cr TUs
+       of region r that are still in the pipeline, and a lane disable stops
+       a lane before its last pair is written.
+     - serious
+     - Two shadow banks chosen by region parity, which every block carries.
+       The lane enable travels the same way, and a disabled lane still writes
+       zero records.
+     - bench ``commit``
+   * - DR-5
+     - One unscaled offset register cannot serve every qbits, so a flat 4x4
+       block is marked zero while the quantizer gives level 1, or no 32x32
+       TU is ever zero.
+     - serious
+     - A 9-bit rounding fraction per lane, shifted left by qbits - 9 for each
+       size and each TU's QP.
+     - bench ``threshold``
+   * - DR-6
+     - Paired writes make the even 4x4 block one cycle later than every other
+       TU, more with gaps in the stream.
+     - serious
+     - The pack register is the write stage, reached by every block at stage
+       8. A pair that completes in a cycle is served from the pack register.
+     - bench ``workload`` (``FIGURE verdict_latency_cycles``, equal for every
+       size, with gaps)
+   * - DR-7
+     - 32 full 25x15 multiply-compares per block do not fit the cell budget.
+     - serious
+     - The compare is narrowed to the low 14, 13, 12 and 11 bound bits, with
+       any higher bit failing at once. It stays exact.
+     - bench ``threshold``, first synthesis cell count (runs/)
+   * - DR-8
+     - The planned outline starts near 60% rather than 53%.
+     - moderate
+     - The outline is derived from the measured cell area at the first
+       synthesis.
+     - floorplan utilization report (runs/), ``scripts/check_floorplan.py``
+   * - DR-9
+     - Lanes squeezed west of the middle third run at 76 to 93% local
+       density.
+     - serious
+     - Lane stripes are sized for about 65% local density, with the buffer
+       rows at their east end and the scoreboard east of them.
+     - placement density and congestion maps (runs/)
+   * - DR-10
+     - The plan generated its own 256x64 views although the kit ships one.
+     - minor
+     - The kit's ``fakeram_256x64`` is used. The south row is mirrored so its
+       read pins face the band between the rows.
+     - floorplan macro report, ``scripts/check_floorplan.py``
+   * - DR-11
+     - An early ``res_first``, an order of 257 requests, a request for Cb
+       pair 9 or a request naming a disabled lane each leave a request
+       waiting forever.
+     - moderate
+     - Every error is answered, with zeros where no record exists, and sets
+       a sticky status bit.
+     - bench ``errors``
+   * - DR-12
+     - A port takes a transfer in the edge after reset asserts, because the
+       synchronous reset acts one edge late.
+     - moderate
+     - The handshake outputs are forced low by the reset synchronizer, whose
+       flops clear at once.
+     - bench ``core_reset``, ``ring_reset``
+   * - DR-13
+     - Power straps on M5 and M6 break the rule of signals on M1 to M7 and
+       power on M8 and M9.
+     - moderate
+     - M1 and M2 rails, an M8 and M9 mesh with supply pins on M9, and via
+       stacks from the rails and the SRAM pins.
+     - grid and IR reports, ``scripts/check_floorplan.py``
+   * - DR-14
+     - ``rc_ready`` timed from a late flop with 350 ps of insertion, counted
+       from the clock pin, misses its budget.
+     - none
+     - Port budgets count from the mean clock arrival at the registers, so
+       only a flop's offset from the mean counts, which the skew limit bounds.
+     - placed port timing (runs/)
+   * - R2-1
+     - An order of 257 requests is closed at 256, and request 257 with its
+       last flag is taken as the next region's whole order, so every later
+       order is matched to the wrong region.
+     - serious
+     - After a forced close the surplus requests, up to and including the
+       one with ``last``, are answered with zeros in their place, and only
+       then does the next order begin.
+     - bench ``errors``, Murphi ``azb_handoff``
+   * - R2-2
+     - The credit level is still high in the cycle of ``res_first``, so a
+       generator that stores it starts the next region with no free half.
+     - serious
+     - ``res_first`` needs the credit high in the cycle before, and the
+       credit falls in the cycle after ``res_first`` unless the other half is
+       free. A region with no free half is dropped but keeps its number, and
+       its order is answered with zeros.
+     - bench ``errors``, Murphi ``azb_handoff``
+   * - R2-3
+     - A commit loaded into the parity-selected shadow bank at only the next
+       region start reaches every second region.
+     - serious
+     - The pending set is loaded into the selected bank at every region
+       start, and a core reset returns the pending set to its reset values.
+     - bench ``commit``
+   * - R2-4
+     - A timing exception on the reset mask also covers its release, so
+       ``rc_ready`` can rise late at the pin after the block has already
+       taken a request.
+     - serious
+     - The exception covers only the falling edge of the reset pin through
+       the synchronizer's clear. The release is a clocked path, timed to
+       the ports.
+     - ``constraints/azb_func.sdc``, sign-off timing
+   * - R2-5
+     - Port budgets measured from the clock pin leave 24 ps after 350 ps of
+       insertion, and every residual input needs over 330 ps of hold delay.
+     - none
+     - The budgets count from the mean clock arrival at the registers (as in
+       DR-14), so neither the output nor the input hold budget carries the
+       insertion delay.
+     - placed port timing (runs/)

@@ -1,0 +1,21 @@
+Runs
+====
+
+One row per run that decided something, failed ones too. Figures are from the
+run's own reports, at SS in ``func`` unless the column says otherwise. Every
+figure that rests on the SRAM views is an estimate, because those views are
+typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
