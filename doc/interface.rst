@@ -279,11 +279,17 @@ Gate-mask stream
 ----------------
 
 ``gm_valid`` stays high until the beat is taken, with all ``gm_`` outputs
-held. ``gm_ready`` may fall in any cycle, and no answer is lost. With
-``gm_ready`` high and a request waiting at the head of its order for pair p,
-the answer's ``gm_valid`` rises in cycle t + 11 when the odd block of pair p
-was on the pins in cycle t. Of these 11 cycles, 8 are the verdict latency
-(pins to the decision buffer's write stage) and 3 are the read path.
+held. ``gm_ready`` may fall in any cycle, and no answer is lost.
+
+The fixed latency is seen when the controller sends a region's order before
+the region starts, the usual case. With ``gm_ready`` high, a complete order
+in its list before beat 0, and every earlier answer taken, the answer for
+pair p has ``gm_valid`` high first in cycle t + 11, where t is the cycle in
+which the odd block of pair p was on the pins. Of these 11 cycles, 8 are the
+verdict latency (pins to the decision buffer's write stage) and 3 are the read
+path. An order that arrives while its region streams is answered later,
+because the link's writes take the issue list's port ahead of the
+scoreboard's reads.
 
 Register ring
 -------------

@@ -1,0 +1,17 @@
+// Two-flop synchronizer for single-bit levels, one chain per bit.
+module azb_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] capture;
+
+  always_ff @(posedge clk) begin
+    capture <= d;
+    q <= capture;
+  end
+
+endmodule
