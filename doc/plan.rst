@@ -130,18 +130,30 @@ transform and may be below the true maximum:
 Every likely bound is at most the largest coefficient, so a proven verdict
 implies the likely one.
 
-Narrowed exact compare
-~~~~~~~~~~~~~~~~~~~~~~
+Exact limit compare
+~~~~~~~~~~~~~~~~~~~
 
 f is at least 14,564 and qbits is at most 27, 26, 25 and 24 for N = 4 to 32,
 so a bound of 2^14, 2^13, 2^12 or 2^11 or more can never pass
-(``2^14 * 14564 > 2^27``). The test of bound B at size N is therefore
+(``2^14 * 14564 > 2^27``). With W = 14, 13, 12 and 11 the test of bound B at
+size N is
 
 ``zero = (B >> W) == 0 && (B[W-1:0] * f + (offset << (qbits - 9))) >> qbits == 0``
 
-with W = 14, 13, 12 and 11. It is exact for every B, and the multiplier is
-14x15 bits at most. Each lane has eight of these compares (two bounds, four
-sizes).
+Every bound of a block is tested against the same QP and offset, so the lane
+turns the test around. It computes once per block the largest passing 4x4
+bound
+
+``Q = ((512 - offset) * M - 1) >> 11`` with ``M = ceil(2^29 / f)``
+(20481, 23040, 26113, 29185, 32768 and 36863),
+
+and a bound of log2 size n passes exactly when ``(B >> W) == 0`` and
+``B <= Q >> (8 + n - floor(QP/6))``. The shift is never negative. The two
+forms agree for every QP (0 to 63), every offset (0 to 511) and every size,
+which ``model/threshold_limit_check.py`` shows by enumeration. A lane then
+has one 10x16 multiply per block and eight comparators, in place of eight
+14x15 multiply-compares (9,300 cells a lane in place of 14,500 at the first
+synthesis). The testbench's reference model uses the multiply form.
 
 Verdicts
 ~~~~~~~~
@@ -166,9 +178,9 @@ address is ``{half, 1'b0, entry[5:0]}``. One 64-bit record per pair:
    * - bits
      - field
    * - 15:0
-     - SATD of the even block, saturated at 65,535
+     - SATD of the even block (at most 65,512, so 16 bits hold every value)
    * - 31:16
-     - SATD of the odd block, saturated
+     - SATD of the odd block
    * - 32, 33
      - even block 4x4: proven, likely
    * - 34, 35
@@ -180,8 +192,8 @@ address is ``{half, 1'b0, entry[5:0]}``. One 64-bit record per pair:
    * - 40, 41
      - 32x32 TU ending at the odd block: proven, likely
    * - 63:42
-     - S of the largest TU that ends at the odd block, saturated at
-       2^22 - 1, or 0 where no TU larger than 4x4 ends there
+     - S of the largest TU that ends at the odd block (at most 4,192,768),
+       or 0 where no TU larger than 4x4 ends there
 
 A disabled lane writes every record with all 64 bits zero.
 
@@ -198,21 +210,22 @@ samples a block at the pins (stage 0).
    * - stage
      - work
    * - 0
-     - input register (sequencer and lanes), beat index, TU ends
+     - input register (sequencer and lanes), beat index
    * - 1
-     - Hadamard row pass, DCT row terms, row sums
+     - Hadamard row pass, DCT first stage terms, QP split, TU start and end
    * - 2
-     - Hadamard column pass, DCT column terms
+     - Hadamard column pass, C01 and C10 sums, offset from the block's bank
    * - 3
-     - absolute values, adder tree 16 to 4
+     - absolute values, trees 16 to 4, largest 4x4 low-frequency magnitude
    * - 4
-     - SATD and residual sum of the block, low-frequency magnitudes
+     - trees 4 to 1, SATD, TU accumulators, the limit product
    * - 5
-     - accumulate 8x8, 16x16 and 32x32 sums, form every bound
+     - proven and likely bounds of every size, reduced to W bits and a
+       too-high flag, limit shifted by QP/6
    * - 6
-     - narrowed multiplies to carry-save, offset aligned
+     - eight compares
    * - 7
-     - final add and compare, verdict enables
+     - verdict enables of the block's bank, TU-end gating
    * - 8
      - write stage (pack register): the block's record half joins its pair
    * - 9
@@ -248,15 +261,43 @@ waits one cycle.
 Region handoff
 --------------
 
-Each half records the region that it holds, the blocks written and whether
+Each half records the region that it holds, the pairs written and whether
 the region is closed (96 beats, or cut short). Each list records its order's
-length and whether it is closed. Half and list r mod 2 are freed together when
-order r has been answered in full and region r is closed with every accepted
-block written. Order r is served when half r mod 2 holds region r. If region r
-has started and the half does not hold it, the region was dropped, and its
-requests are answered with zeros. Region numbers are 8 bits, and a dropped
-region is recognised while the controller is fewer than 128 regions behind
-the stream.
+length, whether it is closed and how many requests have issued. The rules:
+
+- ``res_credit`` in cycle t is high exactly when the half of the next region
+  number is free, judged before any ``res_first`` of cycle t. It is a
+  register, so a half that is freed shows in the credit one cycle later.
+- A ``res_first`` without credit that finds its half free starts a normal
+  region. The block cannot tell it from a legal one, so no status bit is set.
+- An order is answered in full when its last request has issued to the read
+  stage. Its answers may still wait in the output queue.
+- Half and list r mod 2 are freed together when order r is answered in full
+  and region r is closed with every block through the write stage. If region
+  r was dropped, the list is freed alone. If region r has not started, the
+  list waits, even when every request of the order has already been answered
+  with zeros.
+- Order r is served when half r mod 2 holds region r. If region r has
+  started and the half does not hold it, the region was dropped, and its
+  requests are answered with zeros. Region numbers are 8 bits, and a dropped
+  region is recognised while the order being served is fewer than 128 regions
+  behind the stream. Beyond that window its order waits until a core reset.
+- A cut region whose even block waits in the pack register does not write
+  that pair, and requests for it are answered with zeros.
+- A dropped region does not load a shadow bank, so an older region of the
+  same parity that is still in the pipeline keeps its settings.
+- After a forced close the surplus requests are taken one at a time, only
+  when the closed order has been answered in full and the output queue has
+  room.
+- The output queue holds 4 answers, the ``gm_`` register included. A request
+  issues only while the queue entries plus the reads in flight leave room,
+  counted from registers, so ``gm_ready`` reaches neither the issue decision
+  nor ``rc_ready``. The model shows that 3 entries are the least that keep the
+  11-cycle figure.
+- The head register reads only the list of the order being served. A link
+  write to that list takes the port, and the read waits.
+- The bypass is taken only in the one cycle when the pack register holds the
+  complete pair. A head that misses it reads the SRAM in the next read slot.
 
 The handoff was model-checked before the scoreboard RTL was written (section
 "Protocol models").
