@@ -4,7 +4,9 @@ Design review
 The architecture plan was reviewed before design work by reading it against
 the requirements, working concrete cases through it and recomputing its
 budgets. A second round of cases (R2-1 to R2-5) came later from the same
-sources. Each row gives the failing case, its severity, the change that the
+sources, and a third (R3-1 to R3-9) reviewed the specification after the
+threshold unit changed to a per-block limit and the handoff rules were settled
+by the protocol models. Each row gives the failing case, its severity, the change that the
 specification now carries, and the testbench run or flow run that covers it.
 Bench runs are named by their ``+test=`` plusarg in design.json.
 
@@ -164,3 +166,72 @@ Bench runs are named by their ``+test=`` plusarg in design.json.
        DR-14), so neither the output nor the input hold budget carries the
        insertion delay.
      - placed port timing (runs/)
+   * - R3-1
+     - An even 4x4 block's verdict sits in the pack register until its odd
+       partner arrives, so with a gap of three beats it reaches the SRAM 13
+       cycles after the block.
+     - serious
+     - No change. Every block reaches the write stage (the pack register) 8
+       cycles after the pins, and the verdict latency is counted there, as
+       in DR-6. Requests name pairs, so no port can see an even block's
+       verdict before its pair, and the SRAM has no write mask for a lone
+       half.
+     - bench ``workload`` (``FIGURE verdict_latency_cycles``)
+   * - R3-2
+     - The plan had no floorplan, grid or clock budget, although the outline
+       freezes at RTL freeze.
+     - serious
+     - Section "Floorplan" of the plan, derived from the first synthesis.
+     - ``scripts/check_floorplan.tcl``, floorplan run (runs/)
+   * - R3-3
+     - Transform lanes that delay the residual by 8 cycles get it 3 or more
+       cycles before the gate mask.
+     - moderate
+     - The plan gives 11 cycles from the odd block at the pins to the
+       earliest answer, and says that a lane queues further while an answer
+       is late.
+     - bench ``workload``
+   * - R3-4
+     - A core reset between the acknowledge and its release loses a commit
+       that the interface promised to complete.
+     - moderate
+     - The interface now says that a commit in flight at a core reset is
+       either applied or lost, never applied in part, and that software
+       commits again after a core reset.
+     - bench ``core_reset``
+   * - R3-5
+     - After 128 or more dropped regions while one order is held open, the
+       dropped region's order waits for ever, and after 256 it is served with
+       a later region's records.
+     - minor
+     - Not changed. It needs 128 regions started without credit while the
+       controller holds an order. The interface states the window and the
+       wait. The wrong records past 256 remain a known weakness.
+     - not tested (listed in README)
+   * - R3-6
+     - The credit's one-cycle lag after a half is freed and the first cycle
+       taken after reset were not stated in port terms.
+     - minor
+     - The plan states the lag. The bench checks the credit and the first
+       transfer after each reset against the interface's cycle numbers.
+     - bench ``core_reset``, ``ring_reset``
+   * - R3-7
+     - A status set during a clearing commit, a ``COMMIT`` write as busy
+       ends, and a region start during a commit had no stated outcome.
+     - minor
+     - The interface gives each outcome.
+     - bench ``commit``
+   * - R3-8
+     - ``res_credit`` and ``gm_ready`` had no stated budget.
+     - minor
+     - The specification's port limits apply by prefix, so ``res_credit``
+       has the residual stream's 400 ps and ``gm_ready`` the gate-mask
+       stream's 445 ps.
+     - sign-off ``sdc`` check
+   * - R3-9
+     - Register widths and unused bits were not given, so read-back values
+       could not be predicted.
+     - minor
+     - The interface gives every width, unused bits read 0, and index 4 is
+       reserved below five lanes.
+     - bench ``commit``

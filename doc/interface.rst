@@ -208,7 +208,9 @@ Error rules for the stream. Each sets a status bit (register ``STATUS``).
    * - ``res_first`` while the half of the new region is not free
      - the region still takes the next region number. Its beats are dropped,
        and every request of its order is answered with zeros
-       (``gm_forced``).
+       (``gm_forced``). Region numbers are 8 bits, so this holds while the
+       order being served is fewer than 128 regions behind the stream.
+       Further back, the order waits until a core reset.
      - 2 ``NOHALF``
 
 Controller link and requests
@@ -332,10 +334,14 @@ returns zero, and a write to it changes nothing.
      - 171
      - bits 8:0, rounding offset fraction of lane 0 to 3 (171 and 85 are the
        usual intra and inter values)
+   * - 4
+     - ``OFFSET4``
+     - 171
+     - only with ``LANES`` = 5, otherwise reserved
    * - 5
      - ``LANE_EN``
      - all ones
-     - bit l enables lane l
+     - bits ``LANES``-1:0, bit l enables lane l
    * - 6
      - ``VERDICT_EN``
      - 0xFF
@@ -356,7 +362,8 @@ returns zero, and a write to it changes nothing.
      - 0xA2B4
      - read only, bits 3:0 give ``LANES``
 
-Registers 0 to 6 are staging registers. The core uses their values only after
+Bits that a register does not list read 0 and ignore writes. Registers 0 to 6
+are staging registers. The core uses their values only after
 a commit:
 
 1. A write to ``COMMIT`` while it is not busy copies the staging registers into
@@ -372,8 +379,15 @@ a commit:
    parity down the pipeline, and every stage uses the bank of its own block.
 
 A commit therefore reaches every region that starts after step 2, and no region
-sees a mix of old and new settings. A write to a staging register during a
-commit changes only the staging register.
+sees a mix of old and new settings. Where events meet:
+
+- A write to a staging register during a commit changes only the staging
+  register.
+- A ``COMMIT`` write is taken when busy reads 0 in the same ``ring_clk``
+  cycle. The response carries busy 1, because the commit has started.
+- A region that starts in the core cycle of step 2 loads the old pending set,
+  and the new one applies from the next region start.
+- A status bit that is set in the core cycle of a clearing commit stays set.
 
 Resets
 ------
@@ -394,8 +408,10 @@ the logic behind it is in reset.
      - drops the region and the orders in flight, frees both halves and both
        lists, restarts region and order numbering at 0, clears the core
        status, and returns the pending set and both shadow banks to their
-       reset values. The ring node keeps its registers. A commit that is in
-       flight completes after the reset ends. The core's outputs are low
+       reset values. The ring node keeps its registers. A commit in flight
+       when the reset asserts is either applied after the reset or lost,
+       depending on the phase of the handshake, and never applied in part.
+       Software commits again after a core reset. The core's outputs are low
        from the first cycle of reset. After ``rst_n`` rises at edge e,
        ``res_credit`` and ``rc_ready`` are high from cycle e+3.
    * - ``ring_rst_n`` alone

@@ -238,8 +238,11 @@ whose odd block is in the write stage is served from the pack register in the
 cycle of the SRAM write, without a read slot. Gaps in ``res_valid`` only
 lengthen the even block's wait in the pack register.
 
-The transform lanes outside delay their copy of the residual by 8 cycles to
-line up with the verdicts at the write stage.
+A request names a pair, so an even 4x4 block's verdict is seen with its
+pair's, when the odd block reaches the write stage. The transform lanes see
+an answer no earlier than 11 cycles after the pair's odd block was on the
+pins (with the order sent before the region), so they delay their copy of the
+residual by 11 cycles and queue it further while an answer is late.
 
 Memories
 --------
