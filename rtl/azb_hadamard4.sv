@@ -53,7 +53,11 @@ module azb_hadamard4 (
   end
 
   always_ff @(posedge clk_row) begin
-    row <= row_next;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        row[i][j] <= row_next[i][j];
+      end
+    end
   end
 
   // COLUMN PASS
@@ -70,7 +74,11 @@ module azb_hadamard4 (
   end
 
   always_ff @(posedge clk_column) begin
-    coef <= coef_next;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        coef[i][j] <= coef_next[i][j];
+      end
+    end
   end
 
   assign dc = coef[0][0];
@@ -88,7 +96,9 @@ module azb_hadamard4 (
   end
 
   always_ff @(posedge clk_tree) begin
-    partial <= partial_next;
+    for (int i = 0; i < 4; i++) begin
+      partial[i] <= partial_next[i];
+    end
     block_sum <= coef[0][0];
   end
 

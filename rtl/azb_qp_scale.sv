@@ -22,54 +22,8 @@ module azb_qp_scale (
   logic [13:0] quotient;
 
   // QP SPLIT
-  always_comb begin
-    unique case (qp) inside
-      [6'd0:6'd5]: begin
-        period = 4'd0;
-        period_start = 6'd0;
-      end
-      [6'd6:6'd11]: begin
-        period = 4'd1;
-        period_start = 6'd6;
-      end
-      [6'd12:6'd17]: begin
-        period = 4'd2;
-        period_start = 6'd12;
-      end
-      [6'd18:6'd23]: begin
-        period = 4'd3;
-        period_start = 6'd18;
-      end
-      [6'd24:6'd29]: begin
-        period = 4'd4;
-        period_start = 6'd24;
-      end
-      [6'd30:6'd35]: begin
-        period = 4'd5;
-        period_start = 6'd30;
-      end
-      [6'd36:6'd41]: begin
-        period = 4'd6;
-        period_start = 6'd36;
-      end
-      [6'd42:6'd47]: begin
-        period = 4'd7;
-        period_start = 6'd42;
-      end
-      [6'd48:6'd53]: begin
-        period = 4'd8;
-        period_start = 6'd48;
-      end
-      [6'd54:6'd59]: begin
-        period = 4'd9;
-        period_start = 6'd54;
-      end
-      default: begin
-        period = 4'd10;
-        period_start = 6'd60;
-      end
-    endcase
-  end
+  assign period = 4'(qp / 6'd6);
+  assign period_start = 6'(period * 4'd6);
 
   assign phase_next = 3'(qp - period_start);
 
