@@ -34,7 +34,8 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=core_reset", "+test=ring_reset", "+test=commit",
+                 "+test=stalls", "+test=orders", "+test=errors", "+test=threshold"]
   },
   "spec": "doc/plan.rst",
   "model": "model/azb_ref_pkg.sv",

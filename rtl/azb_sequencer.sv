@@ -97,11 +97,21 @@ module azb_sequencer
   // CREDIT
   // The level looks at the half of the region after a start seen at the pins
   // in this cycle. A half freed in this cycle is counted one cycle later.
+  // The scoreboard marks a half held one cycle after its region starts, so a
+  // half taken by the start of the previous cycle is masked here, or two
+  // starts in a row would raise the credit for a half that is in use.
+  logic [1:0] taking;
+  logic [1:0] credit_free;
+
+  assign taking[0] = region_load & ~region_parity;
+  assign taking[1] = region_load & region_parity;
+  assign credit_free = half_free & ~taking;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       res_credit <= 1'b0;
     end else begin
-      res_credit <= start ? half_free[~next_parity] : half_free[next_parity];
+      res_credit <= start ? credit_free[~next_parity] : credit_free[next_parity];
     end
   end
 
