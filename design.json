@@ -35,7 +35,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=core_reset", "+test=ring_reset", "+test=commit",
-                 "+test=stalls", "+test=orders", "+test=errors", "+test=threshold"]
+                 "+test=stalls", "+test=orders", "+test=errors", "+test=threshold",
+                 "+test=test_mode"]
   },
   "spec": "doc/plan.rst",
   "model": "model/azb_ref_pkg.sv",

@@ -393,7 +393,10 @@ Resets
 ------
 
 Each clock domain has a reset synchronizer that asserts at once and releases
-two edges after its pin rises. ``res_credit``, ``rc_ready`` and ``gm_valid``
+on its clock. Below, e is the first rising edge of the domain's clock that
+samples the reset pin high. The logic leaves reset at edge e+2, so it acts
+on inputs of cycle e+2 on. In ``test_mode`` the pin drives the logic's reset
+directly, and the logic leaves reset at edge e. ``res_credit``, ``rc_ready`` and ``gm_valid``
 are forced low by the core synchronizer and ``ring_out_valid`` by the ring
 synchronizer, from the moment the pin falls, so no port takes a transfer while
 the logic behind it is in reset.
@@ -412,14 +415,13 @@ the logic behind it is in reset.
        when the reset asserts is either applied after the reset or lost,
        depending on the phase of the handshake, and never applied in part.
        Software commits again after a core reset. The core's outputs are low
-       from the first cycle of reset. After ``rst_n`` rises at edge e,
-       ``res_credit`` and ``rc_ready`` are high from cycle e+3.
+       from the first cycle of reset. ``res_credit`` and ``rc_ready`` are
+       registers, low up to cycle e+2 and high from cycle e+3.
    * - ``ring_rst_n`` alone
      - returns the staging registers and ``OVERRUN`` to their reset values
        and lowers the commit request. The held bank has no reset. The core
        keeps its banks. A commit that was acknowledged completes. Words that
-       arrive during reset are dropped. After ``ring_rst_n`` rises at edge e,
-       a word in cycle e+3 is taken.
+       arrive up to cycle e+1 are dropped, and a word in cycle e+2 is taken.
 
 ``rst_n`` is the encoder core's reset, which also restarts the residual
 generator and the reconstruction controller.

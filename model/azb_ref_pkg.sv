@@ -93,17 +93,23 @@ package azb_ref_pkg;
   endfunction
 
   // The first stage rounds every row before the second stage adds them.
-  function automatic int dct_c01(block_t x);
+  function automatic int dct_c01_rows(block_t x);
     int stage_one = 0;
     for (int y = 0; y < 4; y++)
       stage_one += (83 * x[4*y] + 36 * x[4*y+1] - 36 * x[4*y+2] - 83 * x[4*y+3] + 4) >>> 3;
-    return (64 * stage_one + 128) >>> 8;
+    return stage_one;
+  endfunction
+
+  function automatic int dct_c01(block_t x);
+    return (64 * dct_c01_rows(x) + 128) >>> 8;
+  endfunction
+
+  function automatic int dct_c10_rows(block_t x);
+    return 83 * row_sum(x, 0) + 36 * row_sum(x, 1) - 36 * row_sum(x, 2) - 83 * row_sum(x, 3);
   endfunction
 
   function automatic int dct_c10(block_t x);
-    int weighted;
-    weighted = 83 * row_sum(x, 0) + 36 * row_sum(x, 1) - 36 * row_sum(x, 2) - 83 * row_sum(x, 3);
-    return (8 * weighted + 128) >>> 8;
+    return (8 * dct_c10_rows(x) + 128) >>> 8;
   endfunction
 
   function automatic int likely_4x4(block_t x);

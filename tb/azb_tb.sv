@@ -684,14 +684,26 @@ module azb_tb;
     previous_accept_cycle = now;
   endfunction
 
+  // RESET RELEASE
+  // Edges are counted as the bench drives them, so the pin rises just after edge `released` and is first sampled
+  // by the next one. In test_mode the pin reset acts directly, without the synchronizer's two edges. The cycle
+  // in which the pin rises is left unjudged in test_mode.
+  function automatic int last_reset_cycle(int released);
+    return test_mode ? released - 1 : released + 2;
+  endfunction
+
+  function automatic int first_open_cycle(int released);
+    return test_mode ? released + 1 : released + 3;
+  endfunction
+
   // CORE EDGE
   function automatic void core_edge(int now);
     int state;
     bit accepted;
     if (!core_reset_applied) return;
 
-    // outputs forced low in reset and for two edges after it
-    if (core_reset_driven || now <= core_release_edge + 1) begin
+    // outputs forced low in reset and until the release reaches them
+    if (core_reset_driven || now <= last_reset_cycle(core_release_edge)) begin
       if (seen_credit !== 1'b0 || seen_rc_ready !== 1'b0 || seen_gm_valid !== 1'b0)
         fail($sformatf("handshake outputs not low in reset (credit %b rc_ready %b gm_valid %b, release edge %0d)",
                        seen_credit, seen_rc_ready, seen_gm_valid, core_release_edge));
@@ -703,7 +715,7 @@ module azb_tb;
     end
 
     // credit and rc_ready against the release of halves and lists, reported once per episode
-    if (now >= core_release_edge + 3) begin
+    if (now >= first_open_cycle(core_release_edge)) begin
       bit credit_wrong;
       bit ready_wrong = 1'b0;
       state = half_state(region_next);
@@ -973,7 +985,7 @@ module azb_tb;
     if (busy_state == 1 && now > busy_sure_until) busy_state = 2;
 
     // output of this cycle
-    if (ring_reset_driven || now <= ring_release_edge + 2 || !expect_ring_valid) begin
+    if (ring_reset_driven || now <= last_reset_cycle(ring_release_edge) || !expect_ring_valid) begin
       if (ring_seen_valid !== 1'b0)
         fail($sformatf("ring_out_valid high in ring cycle %0d with no word due (reset %b, release edge %0d)",
                        now, ring_reset_driven, ring_release_edge));
@@ -994,7 +1006,7 @@ module azb_tb;
     // input of this cycle
     expect_ring_valid = 1'b0;
     expect_response = 1'b0;
-    if (ring_reset_driven || now <= ring_release_edge + 2 || !ring_driven_valid) return;
+    if (ring_reset_driven || now <= last_reset_cycle(ring_release_edge) || !ring_driven_valid) return;
     expect_ring_valid = 1'b1;
     expect_ring_mask = '1;
     expect_ring_word = ring_driven_word;
@@ -1295,17 +1307,18 @@ module azb_tb;
   endtask
 
   task automatic check_access_after_reset_now(bit expect_request, bit expect_region);
+    int due = first_open_cycle(core_release_edge);
     $display("reset released at edge %0d: res_credit high in cycle %0d, first request taken in %0d, first region in %0d",
              core_release_edge, first_credit_after_reset, first_take_after_reset, first_region_after_reset);
-    if (expect_request && (first_take_after_reset < 0 || first_take_after_reset > core_release_edge + 3))
-      fail($sformatf("first request after reset taken in cycle %0d, release edge %0d (due by e+3)",
-                     first_take_after_reset, core_release_edge));
-    if (first_credit_after_reset < 0 || first_credit_after_reset > core_release_edge + 3)
-      fail($sformatf("res_credit first high in cycle %0d after release edge %0d (due by e+3)",
-                     first_credit_after_reset, core_release_edge));
-    if (expect_region && (first_region_after_reset < 0 || first_region_after_reset > core_release_edge + 4))
-      fail($sformatf("first region after reset started in cycle %0d, release edge %0d (allowed from e+4)",
-                     first_region_after_reset, core_release_edge));
+    if (expect_request && (first_take_after_reset < 0 || first_take_after_reset > due))
+      fail($sformatf("first request after reset taken in cycle %0d, release edge %0d (due by %0d)",
+                     first_take_after_reset, core_release_edge, due));
+    if (first_credit_after_reset < 0 || first_credit_after_reset > due)
+      fail($sformatf("res_credit first high in cycle %0d after release edge %0d (due by %0d)",
+                     first_credit_after_reset, core_release_edge, due));
+    if (expect_region && (first_region_after_reset < 0 || first_region_after_reset > due + 1))
+      fail($sformatf("first region after reset started in cycle %0d, release edge %0d (allowed from %0d)",
+                     first_region_after_reset, core_release_edge, due + 1));
   endtask
 
   task automatic start_run();
@@ -1735,6 +1748,122 @@ module azb_tb;
     return block;
   endfunction
 
+  // ROUNDING EDGES
+  int rounding_counts [3];              // C01 blocks, C10 blocks, small-residual blocks
+
+  // A pair a = x0 - x3, b = x1 - x2 with 83a + 36b = value, b picked at random.
+  function automatic void split_terms(int value, output int a, output int b);
+    int start = random_range(-40, 40);
+    a = 0;
+    b = 0;
+    for (int k = 0; k < 83; k++)
+      if ((value - 36 * (start + k)) % 83 == 0) begin
+        b = start + k;
+        a = (value - 36 * b) / 83;
+        return;
+      end
+  endfunction
+
+  // Row y gets the differences a and b and a row sum of 0, or of `lean` when a + b is odd.
+  function automatic block_t fill_row(block_t block, int y, int a, int b, int lean);
+    int pair_sum = (a + b) % 2 == 0 ? -(a + b) / 2 : (lean - a - b) / 2;
+    int x2 = (pair_sum >>> 1) + random_range(-2, 2);
+    int x3 = pair_sum - x2;
+    block[4*y] = x3 + a;
+    block[4*y+1] = x2 + b;
+    block[4*y+2] = x2;
+    block[4*y+3] = x3;
+    return block;
+  endfunction
+
+  // Row y gets the row sum `total`, spread so that the row adds little to C01.
+  function automatic block_t spread_row(block_t block, int y, int total);
+    int base = total >>> 2;
+    int rest = total - 4 * base;
+    bit swap = random_range(0, 1) == 1;
+    for (int x = 0; x < 4; x++) block[4*y + x] = base;
+    if (rest >= 1) block[4*y + (swap ? 2 : 1)] += 1;
+    if (rest >= 2) block[4*y + (swap ? 1 : 2)] += 1;
+    if (rest == 3) block[4*y + (swap ? 3 : 0)] += 1;
+    return block;
+  endfunction
+
+  // The term under test equals the target, and the two others stay below its magnitude.
+  function automatic bit term_leads(block_t block, bit vertical, int target);
+    int lead = vertical ? dct_c10(block) : dct_c01(block);
+    int other = vertical ? dct_c01(block) : dct_c10(block);
+    for (int i = 0; i < 16; i++) if (block[i] > 1023 || block[i] < -1024) return 1'b0;
+    return lead == target && magnitude(dct_c00(block)) < magnitude(lead) && magnitude(other) < magnitude(lead);
+  endfunction
+
+  // A block whose C01 (or C10 when vertical) is the target and the largest term, with the sum before the last
+  // shift `slack` units inside the upper or lower end of its rounding step. C01's four rows are rounded at random
+  // points of their own steps.
+  function automatic bit rounding_block(bit vertical, int target, bit upper, int slack, output block_t block);
+    int step = vertical ? 32 : 4;
+    int low = vertical ? step * target - 16 : step * target - 2;
+    int total = upper ? low + step - 1 - slack : low + slack;
+    block = flat_block(0);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      int a;
+      int b;
+      if (vertical) begin
+        split_terms(total, a, b);
+        block = spread_row(block, 0, a - (a >>> 1));
+        block = spread_row(block, 3, -(a >>> 1));
+        block = spread_row(block, 1, b - (b >>> 1));
+        block = spread_row(block, 2, -(b >>> 1));
+      end else begin
+        int rest = total;
+        for (int y = 0; y < 4; y++) begin
+          int share = y == 3 ? rest : rest / (4 - y) + random_range(-3, 3);
+          split_terms(8 * share - 4 + random_range(0, 7), a, b);
+          block = fill_row(block, y, a, b, y % 2 == 0 ? 1 : -1);
+          rest -= share;
+        end
+      end
+      if ((vertical ? dct_c10_rows(block) : dct_c01_rows(block)) == total && term_leads(block, vertical, target))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic block_t small_block();
+    block_t block;
+    int amplitude = random_range(1, 8);
+    for (int i = 0; i < 16; i++) block[i] = random_range(-amplitude, amplitude);
+    return block;
+  endfunction
+
+  // Fills the planned region with C01 and C10 blocks on the 4x4 likely edge, each next to a rounding step in
+  // the direction that crosses the edge. A lane whose edge is below 10 at the QP gets small residuals, because
+  // C00 and the other term could not stay below its target there.
+  function automatic void plan_rounding(int qps [3], int fractions [4], bit small_only);
+    for (int beat = 0; beat < REGION_BEATS; beat++) begin
+      int qp = qps[component_of(beat)];
+      planned_qp[beat] = qp;
+      for (int lane = 0; lane < LANES; lane++) begin
+        int limit = int'(largest_zero_bound(qp, 2, fractions[lane]));
+        int kind = (beat + 3 * lane) % 8;
+        bit vertical = kind >= 4;
+        bit negative = kind % 4 >= 2;
+        bit fail_side = kind % 2 == 1;
+        int target = (fail_side ? limit + 1 : limit) * (negative ? -1 : 1);
+        int slack = random_range(0, 1) == 1 ? 0 : random_range(0, vertical ? 3 : 1);
+        block_t block;
+        if (small_only || limit < 10) begin
+          planned_blocks[lane][beat] = small_block();
+          rounding_counts[2]++;
+          continue;
+        end
+        if (!rounding_block(vertical, target, negative == fail_side, slack, block))
+          fail($sformatf("bench: no %s block found for target %0d", vertical ? "C10" : "C01", target));
+        planned_blocks[lane][beat] = block;
+        rounding_counts[vertical ? 1 : 0]++;
+      end
+    end
+  endfunction
+
   // RUNS
   task automatic run_workload();
     settings_t settings = make_settings(171, 85, 171, 85, 4'hF, 8'hFF);
@@ -1865,12 +1994,13 @@ module azb_tb;
     ring_read(STATUS, value);
     if (value[8] !== 1'b1) fail("OVERRUN not set by a COMMIT written while busy");
 
-    // plain ring reset in mid-traffic: a word sent in reset is dropped, one in cycle e+3 is taken
+    // plain ring reset in mid-traffic: words in reset and in cycle e+1 are dropped, one in cycle e+3 is taken
     wait_beat(2, 40);
     ring_reset_cycles = 3;
     while (!ring_reset_driven) @(negedge ring_clk);
     ring_send(ring_word(OP_READ, 0, ID, 0));
     while (ring_reset_driven) @(negedge ring_clk);
+    ring_send(ring_word(OP_WRITE, 0, OFFSET0 + 2, 55), ring_release_edge + 1);
     ring_send(ring_word(OP_READ, 0, OFFSET0, 0), ring_release_edge + 3);
     ring_response(value);
     if (value[8:0] !== 9'd171) fail($sformatf("OFFSET0 after ring reset reads %0d, expected 171", value[8:0]));
@@ -1911,9 +2041,31 @@ module azb_tb;
     check_status(6'b000000);
   endtask
 
+  // Reads every index with data bits set. A read changes nothing, so the responses show the staging values.
+  task automatic read_with_data();
+    logic [19:0] value;
+    for (int index = 0; index < 16; index++) begin
+      ring_send(ring_word(OP_READ, 0, index, 20'hFFF00 | 17 * index));
+      ring_response(value);
+    end
+  endtask
+
+  // LANE_EN and VERDICT_EN written in the two ring cycles after COMMIT stay out of that commit.
+  task automatic commit_then_write(int lanes, int verdicts);
+    logic [19:0] value;
+    ring_send(ring_word(OP_WRITE, 0, COMMIT, 0));
+    ring_send(ring_word(OP_WRITE, 0, LANE_EN, lanes));
+    ring_send(ring_word(OP_WRITE, 0, VERDICT_EN, verdicts));
+    for (int k = 0; k < 3; k++) ring_response(value);
+    if (staging.lane_enable[LANES-1:0] !== LANES'(lanes) || staging.verdict_enable !== 8'(verdicts))
+      fail("bench: staging writes after COMMIT not recorded");
+  endtask
+
   task automatic run_commit();
     settings_t update = make_settings(85, 0, 511, 300, 4'b1101, 8'hF3);
     settings_t second = make_settings(20, 171, 85, 1, 4'hF, 8'hFF);
+    settings_t third = make_settings(171, 85, 300, 20, 4'hF, 8'hFF);
+    settings_t fourth = make_settings(85, 171, 20, 300, 4'hF, 8'hFF);
     logic [19:0] value;
     int first_after;
     for (int region = 0; region < 11; region++) begin
@@ -1943,6 +2095,18 @@ module azb_tb;
     wait_commit_idle();
     ring_read(STATUS, value);
     if (value[8] !== 1'b1) fail("OVERRUN not set by a second COMMIT");
+
+    // reads with data bits, and words for other nodes, leave every register as it was
+    read_with_data();
+    ring_send(ring_word(OP_NONE, 0, VERDICT_EN, 20'h00011));
+    ring_send(ring_word(OP_RESPONSE, 0, VERDICT_EN, 20'h00022));
+    ring_send(ring_word(OP_READ, 1, VERDICT_EN, 20'h00033));
+    ring_send(ring_word(OP_WRITE, 3, VERDICT_EN, 20'h00044));
+    ring_send(ring_word(OP_WRITE, 2, LANE_EN, 20'h00005));
+    ring_send(ring_word(OP_WRITE, 1, COMMIT, 20'h00001));
+    read_with_data();
+    ring_read(STATUS, value);
+    if (value[8] !== 1'b1) fail("OVERRUN cleared by a read or a passing word");
     ring_write(STATUS, 20'h00100);
     ring_read(STATUS, value);
     if (value[8] !== 1'b0) fail("OVERRUN not cleared by writing 1 to bit 8");
@@ -1951,6 +2115,40 @@ module azb_tb;
     check_status(6'b100000);
     clear_status();
     check_status(6'b000000);
+
+    // the commit takes the staging values of its own ring cycle, even when reads with data came before it
+    write_staging(third);
+    read_with_data();
+    commit_then_write(4'b0110, 8'h3C);
+    wait_commit_idle();
+    for (int region = 0; region < 2; region++) begin
+      queue_full_order();
+      queue_region(WORK, random_range(20, 45), random_range(20, 45));
+    end
+    wait_idle();
+
+    // The core in reset takes the held bank only after the staging writes that follow COMMIT.
+    core_reset_cycles = 150;
+    while (!core_reset_driven) @(negedge clk);
+    write_staging(fourth);
+    commit_then_write(4'b1001, 8'hC3);
+    wait_commit_idle();
+    if (window_end_cycle <= core_release_edge)
+      fail($sformatf("commit written in core reset completed in cycle %0d, before the reset ended (edge %0d)",
+                     window_end_cycle, core_release_edge));
+    for (int region = 0; region < 2; region++) begin
+      queue_full_order();
+      queue_region(WORK, random_range(20, 45), random_range(20, 45));
+    end
+    wait_idle();
+    check_status(6'b000000);
+
+    // the next commit carries the later writes
+    ring_write(COMMIT, 0);
+    wait_commit_idle();
+    queue_full_order();
+    queue_region(WORK, 30, 33);
+    check_status(6'b100000);
   endtask
 
   task automatic run_stalls();
@@ -2177,6 +2375,68 @@ module azb_tb;
           fail($sformatf("bench: the %0dx%0d %s edge was not reached", 4 << size_slot, 4 << size_slot,
                          kind == 1 ? "likely" : "proven"));
       end
+
+    // C01 and C10 on the 4x4 likely edge next to a rounding step, then small residuals at low QPs
+    rounding_counts = '{0, 0, 0};
+    for (int region = 0; region < 6; region++) begin
+      int qps [3];
+      for (int component = 0; component < 3; component++)
+        qps[component] = region < 4 ? random_range(12, 63) : random_range(0, 20);
+      plan_rounding(qps, fractions, region >= 4);
+      queue_full_order();
+      queue_region(PLANNED, 0, 0);
+      wait_stream_sent();
+    end
+    wait_idle();
+    $display("rounding edges: %0d C01 blocks, %0d C10 blocks, %0d small-residual blocks", rounding_counts[0],
+             rounding_counts[1], rounding_counts[2]);
+    check_status(6'b000000);
+  endtask
+
+  // Scan is off, so the block runs normally with the pin resets in place of the synchronized ones.
+  task automatic run_test_mode();
+    settings_t settings = make_settings(300, 85, 171, 0, 4'hF, 8'hFF);
+    logic [19:0] value;
+    commit_settings(settings, 1'b0);
+    for (int region = 0; region < 3; region++) begin
+      queue_full_order();
+      queue_region(WORK, random_range(10, 50), random_range(10, 50));
+    end
+
+    // core reset in mid-region with an answer held back
+    wait_beat(1, 40);
+    gm_block_cycles = 30;
+    wait_cycles(20);
+    core_reset(3);
+    queue_full_order();
+    queue_region(WORK, 26, 27);
+    wait_idle();
+    check_access_after_reset(1'b1, 1'b1);
+
+    // a plain core reset between regions
+    core_reset(1);
+    queue_full_order();
+    queue_region(WORK, 40, 42);
+    wait_idle();
+    check_access_after_reset(1'b1, 1'b1);
+
+    // ring reset: the word in the first ring cycle after the pin rises is taken
+    ring_reset_cycles = 2;
+    while (!ring_reset_driven) @(negedge ring_clk);
+    ring_send(ring_word(OP_READ, 0, ID, 0));
+    while (ring_reset_driven) @(negedge ring_clk);
+    ring_send(ring_word(OP_WRITE, 0, OFFSET0 + 3, 44), ring_release_edge + 1);
+    ring_response(value);
+    if (value[8:0] !== 9'd44) fail($sformatf("OFFSET3 write right after the ring reset reads back %0d", value[8:0]));
+    if (ring_responses.size() != 0) fail("a word sent during ring reset was answered");
+    ring_read(OFFSET0, value);
+    if (value[8:0] !== 9'd171) fail($sformatf("OFFSET0 after ring reset reads %0d, expected 171", value[8:0]));
+
+    ring_write(COMMIT, 0);
+    wait_commit_idle();
+    queue_full_order();
+    queue_region(WORK, 33, 35);
+    wait_idle();
     check_status(6'b000000);
   endtask
 
@@ -2256,6 +2516,7 @@ module azb_tb;
     predictor_core_reset();
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    test_mode = test_name == "test_mode";
     wait (clocks_ready);
     start_run();
     ring_read(ID, value);
@@ -2270,6 +2531,7 @@ module azb_tb;
       "orders": run_orders();
       "errors": run_errors();
       "threshold": run_threshold();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
