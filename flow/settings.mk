@@ -1,0 +1,89 @@
+# DESIGN
+export DESIGN_TOP      ?= azb_top
+export PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+export THREADS         ?= 4
+
+# LIBRARIES
+# Slow corner for setup and repair, fast corner for hold. The SRAM views are
+# typical only and serve both.
+LIB_DIR                 = $(PLATFORM_DIR)/lib/NLDM
+export SLOW_LIBS        = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)))
+export FAST_LIBS        = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_FF_nldm_211120.lib.gz INVBUF_$(vt)_FF_nldm_220122.lib.gz OA_$(vt)_FF_nldm_211120.lib.gz SIMPLE_$(vt)_FF_nldm_211120.lib.gz SEQ_$(vt)_FF_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)))
+export MACRO_LIBS       = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+export TECH_LEF         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS        = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEFS       = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+# Tiny cells crowd the pins, plain scan flops and clock gates come only from
+# the scan stage and the RTL, and DFFHQx4 has no scan twin.
+export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# SYNTHESIS
+export CLOCK_PERIOD     = 889
+
+# Parallel-prefix adders, and the Hadamard and DCT merged into their lane: the
+# column pass then builds its sums as one adder tree. On one lane after
+# repair_design at SS, this took the worst path from -249 ps to -80 ps.
+export SYNTH_ARGS       = -extra-map +/choices/kogge-stone.v
+export SYNTH_MERGE_MODULES = azb_hadamard4 azb_dct_lowfreq
+
+# ABC maps with LVT only, so SLVT enters only where placed timing repair swaps
+# a cell on a failing path.
+export ABC_DONT_USE     = *_ASAP7_75t_SL
+export TIE_LOW          = TIELOx1_ASAP7_75t_L L
+export TIE_HIGH         = TIEHIx1_ASAP7_75t_L H
+export MIN_BUFFER       = BUFx2_ASAP7_75t_L A Y
+
+# FLOORPLAN
+# The core is sized from the synthesized cell area until RTL freeze, when
+# CORE_SIZE takes the frozen width and height in um.
+export CORE_SIZE        =
+export CORE_UTILIZATION = 0.53
+export CORE_ASPECT      = 1.3
+export CORE_MARGIN      = 2.16
+export SITE             = asap7sc7p5t
+export TAP_CELL         = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE     = 25
+export MACRO_HALO       = 1.08
+export SRAM_CHANNEL     = 7.56
+export LANE_DENSITY     = 0.65
+export LANE_INSTANCES   = g_lane*u_lane*
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL   = M5
+
+# POWER GRID
+export RAIL_WIDTH       = 0.018
+export M8_WIDTH         = 0.4
+export M8_PITCH         = 6.144
+export M8_OFFSET        = 1.72
+export M8_SPACING       = 2.288
+export M9_WIDTH         = 0.8
+export M9_PITCH         = 4.32
+export STACK_CUT_PITCH  = 0.078
+export TOP_CUT_PITCH    = 0.114
+
+# SCAN
+export CORE_CHAINS      = 16
+export RING_CHAINS      = 1
+export SCAN_CELL_MAP    = DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+
+# PLACEMENT
+export PLACE_DENSITY    = 0.62
+export MAX_FANOUT       = 24
+export SLEW_MARGIN      = 10
+export CAP_MARGIN       = 10
+# Setup is repaired 25 ps past zero at placement, as room for the clock tree
+# and routing.
+export SETUP_MARGIN     = 25
+export SIGNAL_LAYERS    = M2-M7
+export CLOCK_LAYERS     = M4-M7
+
+# CLOCK TREE
+# SLVT buffers on M5 and above keep the insertion delay within the 350 ps
+# that the lanes outside are balanced to.
+export CLOCK_WIRE_LAYER = M5
+export CTS_ROOT_BUFFER  = BUFx12f_ASAP7_75t_SL
+export CTS_BUFFERS      = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 50
+export HOLD_MARGIN      = 10
