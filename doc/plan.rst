@@ -347,6 +347,72 @@ Clocks, resets and modes
   ``azb_clock_gate``, per lane and pipeline group, with their test enable on
   ``scan_en``.
 
+Floorplan
+---------
+
+The outline is derived from the cell area of the first full synthesis (run
+``r01-synth-place`` in runs/): 47,362 standard cells of 6,679 um2 (a mean of
+0.141 um2 a cell) and six SRAMs of 3,511 um2. At 53% starting utilization
+that is 19,228 um2 of core. With rows of 0.27 um, M4 tracks of 0.048 um and
+sites of 0.054 um, the height is rounded to 2.16 um and the width to
+0.432 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - core
+     - 158.976 x 120.960 um (1.31:1), 53.0% utilization
+   * - die
+     - 163.296 x 125.280 um, 2.16 um margin
+   * - lane region
+     - west 72.1 um of the core, 5,656 um2 of lane cells at 65% local density
+   * - decision buffers
+     - 0 and 1 at the south edge, mirrored (MX), x 74.3 and 98.6 um; 2 and 3
+       at the north edge (R0) above them
+   * - issue lists
+     - north edge, flush with the east edge, x 136.9 and 152.8 um
+   * - pin channels
+     - 7.56 um west of every macro that does not face the lanes, soft
+       blockage, for the hold buffers at the SRAM inputs (about five an
+       input)
+
+The lanes are horizontal stripes with lane 0 at the south, each with its
+residual pins in bit order on the west edge inside its stripe, so a lane's
+datapath runs west to east from its input register to its pack register.
+The decision buffers stand at the lanes' east end with their pins facing
+west, and the scoreboard fills the band between the buffer rows and the area
+east of them, out to the gate-mask pins on the east edge. The issue lists
+sit under the controller-link pins on the north edge, and the ring pins are
+on the north edge above lane 3, with the ring node below them. The clock pin
+is at the southwest corner. The core reset, ``scan_en`` and ``test_mode``
+enter at the east end of the south edge of the lane region, nearest the
+middle of their loads.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M1 to M7 and power on M8 and M9. The cells take their
+supply from M1 and M2 rails. M9 straps (0.8 um at 4.32 um pitch) run over the
+whole core and carry the block's supply pins, and via stacks join every rail
+and the SRAMs' M4 supply pins to them. No strap runs on M3 to M7. The
+specification's 2% of static drop per rail is this block's own share,
+counted from its M9 pins. The chip grid's drop to those pins is the chip's
+share.
+
+Clock
+~~~~~
+
+The clock enters at the southwest corner and must reach every flop and SRAM
+clock pin within 350 ps with at most 80 ps of skew. The farthest sinks are
+the issue lists, about 160 um east and 120 um north of the pin. The tree is
+built from that corner with its leaf buffers near the registers, and the
+SRAM clock pins hang on the register tree rather than on a macro tree of
+their own, so that the buffers' arrivals match the flops'. The port budgets
+count from the mean arrival, so the insertion delay is not charged to them.
+
 Protocol models
 ---------------
 

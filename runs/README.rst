@@ -19,3 +19,13 @@ typical only.
      - DRC
      - cell area (um2)
      - record
+   * - r01
+     - 3c9503c
+     - detailed placement
+     - +24.5
+     - 0
+     - -14.0 (ideal clocks)
+     - not routed
+     - not routed
+     - 11,120 (cells and macros)
+     - r01-synth-place.rst
