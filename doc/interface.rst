@@ -425,3 +425,9 @@ the logic behind it is in reset.
 
 ``rst_n`` is the encoder core's reset, which also restarts the residual
 generator and the reconstruction controller.
+
+At power-up both resets are asserted together, and ``rst_n`` stays low until
+``ring_clk`` has had a rising edge with ``ring_rst_n`` low and ``clk`` two
+more edges after it. The commit request is then defined before the core
+leaves reset. A core that left reset first could take a request flop's
+power-up value as a commit of the held bank, which has no reset.

@@ -1321,8 +1321,10 @@ module azb_tb;
                      first_region_after_reset, core_release_edge, due + 1));
   endtask
 
+  // At power-up the core reset outlasts the ring reset's first edge, so that
+  // the commit request is defined before the core leaves reset.
   task automatic start_run();
-    core_reset_cycles = 4;
+    core_reset_cycles = 12;
     ring_reset_cycles = 2;
     started = 1'b1;
     wait_ring_cycles(6);
@@ -1510,9 +1512,7 @@ module azb_tb;
   int edge_fail_gap [4][2];
 
   // Sum-zero blocks whose SATD rises by 16 per unit of flat offset, one per SATD residue mod 16.
-  function automatic block_t residue_block(int residue);
-    block_t block;
-    int values [8][16] = '{
+  localparam int RESIDUE_VALUES [8][16] = '{
       '{1, 1, 0, 0, 1, 1, 0, 0, 0, 1, -1, -1, 0, -1, -1, -1},
       '{1, -1, -2, 0, 1, 0, 0, 1, 1, 1, -2, 0, 0, 0, 0, 1},
       '{-1, -1, 1, -1, 0, 1, 0, 0, 0, 0, 0, 2, 1, 0, 0, 0},
@@ -1521,7 +1521,10 @@ module azb_tb;
       '{1, -2, 0, 0, 0, 1, 1, -1, 0, 1, 1, -1, 1, 0, 0, 1},
       '{0, 0, 1, 0, -1, 0, 0, 0, 0, 0, 0, -1, 1, 1, 0, 1},
       '{0, 0, 0, 0, -1, 1, 1, 1, 1, -1, -1, 0, -1, 2, 1, 0}};
-    for (int i = 0; i < 16; i++) block[i] = values[residue / 2][i];
+
+  function automatic block_t residue_block(int residue);
+    block_t block;
+    for (int i = 0; i < 16; i++) block[i] = RESIDUE_VALUES[residue / 2][i];
     return block;
   endfunction
 
@@ -1648,7 +1651,7 @@ module azb_tb;
 
   // TARGET LIST
   // The planners list their TUs here and one loop builds them all.
-  localparam int MAX_TARGETS = 300;
+  localparam int MAX_TARGETS = 512;
   int target_count;
   int target_lane [MAX_TARGETS];
   int target_first [MAX_TARGETS];
@@ -1661,6 +1664,10 @@ module azb_tb;
 
   function automatic void add_target(int lane, int first, int log2_size, bit likely, bit fail_side, bit exact,
                                      longint value, longint limit);
+    if (target_count >= MAX_TARGETS) begin
+      fail($sformatf("bench: more than %0d planned targets", MAX_TARGETS));
+      return;
+    end
     target_lane[target_count] = lane;
     target_first[target_count] = first;
     target_size[target_count] = log2_size;
@@ -1706,8 +1713,7 @@ module azb_tb;
   endfunction
 
   // Bounds just above 2^W, whose low bits alone would pass the narrowed compare.
-  function automatic void plan_wrap(int lane, int qp, bit whole_region);
-    int places [8][4] = '{
+  localparam int WRAP_PLACES [8][4] = '{
       '{0, 2, 0, 16385},
       '{1, 2, 1, 16386},
       '{4, 3, 0, 8193},
@@ -1716,13 +1722,15 @@ module azb_tb;
       '{80, 4, 1, 4097},
       '{0, 5, 0, 2049},
       '{0, 5, 1, 2049}};
+
+  function automatic void plan_wrap(int lane, int qp, bit whole_region);
     for (int beat = 0; beat < REGION_BEATS; beat++) begin
       planned_blocks[lane][beat] = flat_block(0);
       planned_qp[beat] = qp;
     end
     for (int k = 0; k < 8; k++)
       if (whole_region ? k == 6 + lane % 2 : k < 6)
-        add_target(lane, places[k][0], places[k][1], places[k][2] == 1, 1'b1, 1'b1, longint'(places[k][3]), 0);
+        add_target(lane, WRAP_PLACES[k][0], WRAP_PLACES[k][1], WRAP_PLACES[k][2] == 1, 1'b1, 1'b1, longint'(WRAP_PLACES[k][3]), 0);
   endfunction
 
   // Largest residuals: flat, checkerboard, stripes and sign patterns at +1023 and -1024.
@@ -1903,6 +1911,8 @@ module azb_tb;
     $display("FIGURE verdict_latency_cycles %0d", latency);
   endtask
 
+  localparam int RESET_BEATS [4] = '{30, 95, 61, 1};
+
   task automatic run_core_reset();
     settings_t settings = make_settings(85, 300, 0, 511, 4'hF, 8'hFF);
     settings_t later = make_settings(3, 200, 171, 64, 4'hF, 8'h3F);
@@ -1911,14 +1921,13 @@ module azb_tb;
 
     // mid-region at several beats, with a request and an answer pending
     for (int point = 0; point < 4; point++) begin
-      int beats [4] = '{30, 95, 61, 1};
       int base = region_next;
       queue_full_order();
       queue_full_order();
       queue_full_order();
       queue_region(WORK, 30, 33);
       queue_region(WORK, 22, 25);
-      wait_beat(base + 1, beats[point]);
+      wait_beat(base + 1, RESET_BEATS[point]);
       if (point == 3) begin
         gm_block_cycles = 40;
         wait_cycles(20);
@@ -2313,9 +2322,9 @@ module azb_tb;
     check_status(6'b000000);
   endtask
 
-  task automatic run_threshold();
-    int fractions [4] = '{0, 85, 171, 511};
-    int plans [10][6] = '{
+  localparam int THRESHOLD_FRACTIONS [4] = '{0, 85, 171, 511};
+
+  localparam int THRESHOLD_PLANS [10][6] = '{
       '{0, 51, 63, 5, 4, 3},
       '{51, 63, 0, 5, 4, 2},
       '{63, 0, 51, 4, 3, 4},
@@ -2326,7 +2335,9 @@ module azb_tb;
       '{59, 5, 33, 3, 3, 4},
       '{27, 63, 12, 5, 4, 2},
       '{8, 33, 63, 4, 3, 3}};
-    commit_settings(make_settings(fractions[0], fractions[1], fractions[2], fractions[3], 4'hF, 8'hFF), 1'b0);
+
+  task automatic run_threshold();
+    commit_settings(make_settings(THRESHOLD_FRACTIONS[0], THRESHOLD_FRACTIONS[1], THRESHOLD_FRACTIONS[2], THRESHOLD_FRACTIONS[3], 4'hF, 8'hFF), 1'b0);
     target_count = 0;
     for (int size_slot = 0; size_slot < 4; size_slot++)
       for (int kind = 0; kind < 2; kind++) begin
@@ -2338,8 +2349,8 @@ module azb_tb;
     for (int region = 0; region < 10; region++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         for (int component = 0; component < 3; component++)
-          plan_component(lane, component, plans[region][3 + component], region + lane + component, plans[region][component],
-                         fractions[lane]);
+          plan_component(lane, component, THRESHOLD_PLANS[region][3 + component], region + lane + component, THRESHOLD_PLANS[region][component],
+                         THRESHOLD_FRACTIONS[lane]);
       end
       build_targets();
       queue_full_order();
@@ -2382,7 +2393,7 @@ module azb_tb;
       int qps [3];
       for (int component = 0; component < 3; component++)
         qps[component] = region < 4 ? random_range(12, 63) : random_range(0, 20);
-      plan_rounding(qps, fractions, region >= 4);
+      plan_rounding(qps, THRESHOLD_FRACTIONS, region >= 4);
       queue_full_order();
       queue_region(PLANNED, 0, 0);
       wait_stream_sent();
