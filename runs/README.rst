@@ -29,3 +29,13 @@ typical only.
      - not routed
      - 11,120 (cells and macros)
      - r01-synth-place.rst
+   * - r02
+     - (flow/cts.tcl C2)
+     - global route
+     - +2.4
+     - 0
+     - +9.4 (FF)
+     - 0
+     - not routed
+     - 11,741
+     - r02-clock-tree.rst
