@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/settings.mk
 
@@ -14,8 +14,13 @@ export FLOORPLAN_DB := $(BUILD)/floorplan/azb_floorplan.odb
 export SCAN_DB := $(BUILD)/scan/azb_scan.odb
 export PLACE_DB := $(BUILD)/place/azb_place.odb
 export CTS_DB := $(BUILD)/cts/azb_cts.odb
+export ROUTE_DB := $(BUILD)/route/azb_route.odb
+export ECO_DB := $(BUILD)/eco/azb_eco.odb
+export FINAL_DB := $(BUILD)/final/azb_final.odb
+export FINAL_GDS := $(BUILD)/final/azb_final.gds
+export VIEWS_DIR := $(BUILD)/views
 
-.PHONY: all synth floorplan scan place cts route final ci ci-flow check-floorplan early clean FORCE
+.PHONY: all synth floorplan scan place cts route eco final views signoff ci ci-flow check-floorplan early clean FORCE
 all: place
 
 synth: $(SYNTH_NETLIST)
@@ -23,6 +28,10 @@ floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
+route: $(ROUTE_DB)
+eco: $(ECO_DB)
+final: $(FINAL_GDS)
+views: $(VIEWS_DIR)/azb_top.lef
 
 # STAGE STAMPS
 # A stage runs again when the content of its inputs or the value of one of its
@@ -36,6 +45,9 @@ FLOORPLAN_SETTINGS := $(COMMON_SETTINGS) $(call section,FLOORPLAN) $(call sectio
 SCAN_SETTINGS := $(COMMON_SETTINGS) $(call section,SCAN) $(call section,PLACEMENT)
 PLACE_SETTINGS := $(COMMON_SETTINGS) $(call section,PLACEMENT)
 CTS_SETTINGS := $(PLACE_SETTINGS) $(call section,CLOCK TREE)
+ROUTE_SETTINGS := $(CTS_SETTINGS) $(call section,ROUTING)
+ECO_SETTINGS := $(ROUTE_SETTINGS) $(call section,ECO)
+FINAL_SETTINGS := $(COMMON_SETTINGS) $(call section,FINISH)
 
 define stamp
 	@mkdir -p $(@D)
@@ -83,14 +95,56 @@ $(PLACE_DB): $(BUILD)/place/inputs.sha256
 
 # CLOCK TREE
 $(BUILD)/cts/inputs.sha256: $(PLACE_DB) FORCE
-	$(call stamp,$(PLACE_DB) $(FUNC_SDC) flow/common.tcl flow/cts.tcl,$(CTS_SETTINGS))
+	$(call stamp,$(PLACE_DB) $(FUNC_SDC) flow/common.tcl flow/reports.tcl flow/cts.tcl,$(CTS_SETTINGS))
 
 $(CTS_DB): $(BUILD)/cts/inputs.sha256
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
 
-# LATER STAGES
-route final:
-	@echo "$@: no script yet"; exit 1
+# ROUTING
+$(BUILD)/route/inputs.sha256: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) $(FUNC_SDC) flow/common.tcl flow/reports.tcl flow/route.tcl,$(ROUTE_SETTINGS))
+
+$(ROUTE_DB): $(BUILD)/route/inputs.sha256
+	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+
+# ECO
+# The stage passes the routed database on unchanged when it meets timing.
+$(BUILD)/eco/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) $(FUNC_SDC) flow/common.tcl flow/reports.tcl flow/eco.tcl,$(ECO_SETTINGS))
+
+$(ECO_DB): $(BUILD)/eco/inputs.sha256
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+
+# FINISH
+$(BUILD)/final/inputs.sha256: $(ECO_DB) FORCE
+	$(call stamp,$(ECO_DB) flow/common.tcl flow/finish.tcl,$(FINAL_SETTINGS))
+
+$(FINAL_GDS): $(BUILD)/final/inputs.sha256
+	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
+
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session of its own corner, since a
+# session with both gives the fast view the slow clock-to-output.
+$(BUILD)/views/inputs.sha256: $(FINAL_GDS) FORCE
+	$(call stamp,$(FINAL_DB) $(FUNC_SDC) flow/common.tcl flow/views.tcl,$(FINAL_SETTINGS))
+
+$(VIEWS_DIR)/azb_top.lef: $(BUILD)/views/inputs.sha256
+	@mkdir -p $(BUILD)/views_slow $(BUILD)/views_fast
+	$(call run_stage,views,$(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_slow,env VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_fast,env VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
+
+# SIGN-OFF
+# The whole build to the views, the sign-off command, and the project's own
+# checks, which run even when sign-off fails. The sub-make sits in a variable
+# so that a dry run does not start the sign-off command.
+own_checks = $(MAKE) -k check-xsim check-scan check-clock check-vt check-fanout
+
+signoff: views
+	status=0; \
+	signoff run signoff/azb.toml -j $(THREADS) || status=1; \
+	$(own_checks) || status=1; \
+	exit $$status
 
 # CHECKS
 check-floorplan: $(PLACE_DB)

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/reports.tcl
 
 read_db $::env(PLACE_DB)
 read_timing_views {slow fast}
@@ -51,7 +52,7 @@ proc clock_port_of {net} {
     return ""
 }
 
-# Each SRAM takes the leaf net of the nearest ungated register on its clock.
+# The port that clocks a net, when no clock gate lies on the way.
 proc clock_is_free {net port} {
     foreach bterm [$net getBTerms] {
         return [expr {[$bterm getName] eq $port}]
@@ -66,23 +67,62 @@ proc clock_is_free {net port} {
     }
     return 0
 }
+
+# Leaf buffers of the ungated register tree of each clock
+set leaves {}
+foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    set drives_flops 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            set drives_flops 1
+            break
+        }
+    }
+    if {!$drives_flops} continue
+    set port [clock_port_of [$output getNet]]
+    if {[clock_is_free [$output getNet] $port]} {
+        dict lappend leaves $port $inst
+    }
+}
+
+proc nearest_leaf {leaves x y} {
+    set best ""
+    foreach inst $leaves {
+        lassign [$inst getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
+# input of the nearest leaf buffer, so that the pin is clocked at the same
+# depth as the registers. Hung on a leaf net, the far decision buffers were
+# clocked 110 ps after the registers. The SRAM clock pin is a heavy load, so
+# the buffer is of the root's size.
+set index 0
 dict for {sram root} $sram_clocks {
     set pin [$sram findITerm clk]
+    set port [[lindex [$root getBTerms] 0] getName]
     lassign [$pin getAvgXY] found x y
-    set best ""
-    foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} continue
-        lassign [$inst getLocation] flop_x flop_y
-        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-        if {$best ne "" && $distance >= $best_distance} continue
-        set net [[$inst findITerm CLK] getNet]
-        if {![clock_is_free $net [[lindex [$root getBTerms] 0] getName]]} continue
-        set best $net
-        set best_distance $distance
-    }
-    $pin connect $best
-    puts "[$sram getName] clocked from [$best getName]"
+    set leaf [nearest_leaf [dict get $leaves $port] $x $y]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] clkbuf_sram_$index]
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr {$x - [ord::microns_to_dbu 3.0]}] $y
+    $buffer setPlacementStatus PLACED
+    puts "[$sram getName] clocked by [$buffer getName] beside [$leaf getName]"
+    incr index
 }
+global_connect
 
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again with the tree built, so that port delays count from
@@ -97,7 +137,8 @@ estimate_parasitics -placement
 # clocked ahead of the mean. The tree balances the ungated registers late,
 # so each synchronizer takes the clock of the nearest clock gate instead.
 # Delay in front of the clear pin would not serve, because the asserting edge
-# reaches every register of the domain through that pin.
+# reaches every register of the domain through that pin. Taken one buffer
+# before the registers, they missed removal at FF by 35 ps.
 foreach inst [$block getInsts] {
     if {![string match DFFASRHQN* [[$inst getMaster] getName]]} continue
     set pin [$inst findITerm CLK]
@@ -142,6 +183,7 @@ foreach corner {slow fast} {
     puts $latency "$corner: clk mean arrival [mean_clock_arrival clk $corner] ps, ring_clk [mean_clock_arrival ring_clk $corner] ps"
 }
 close $latency
+report_clock_arrivals $::env(REPORT_DIR)/cts_arrivals.txt
 report_design_area
 
 # CHECKPOINT

@@ -87,3 +87,25 @@ export CTS_BUFFERS      = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 50
 export HOLD_MARGIN      = 10
+
+# ROUTING
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.35 M4 0.2 M5 0.1 M6 0.1 M7 0.1
+# Routing tends to give back setup that the global-route estimate loses, so
+# the repair there keeps only a small margin.
+export ROUTE_SETUP_MARGIN = 5
+# The router's stubborn-tile passes (index 14 on) grew past 48 GB on this
+# machine and were killed, so routing ends after the guide-tile passes. The
+# last pass run is the one numbered here, counted from 0.
+export ROUTE_ITERATIONS = 13
+
+# ECO
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 2
+
+# FINISH
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires.
+export FILL_CELLS       = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+export CELL_GDS         = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export KLAYOUT_TECH     = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export DEF_TO_STREAM    = $(FLOW_HOME)/util/def2stream.py

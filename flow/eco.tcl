@@ -1,0 +1,108 @@
+source flow/common.tcl
+source flow/reports.tcl
+
+read_db $::env(ROUTE_DB)
+read_timing_views {slow fast}
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+set block [ord::get_db_block]
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+
+proc extract_and_read {spef} {
+    extract_parasitics -ext_model_file $::rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc report_slack {file} {
+    report_worst_slack -max > $file
+    report_tns >> $file
+    report_worst_slack -min >> $file
+    report_tns -min >> $file
+    report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end >> $file
+    report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -format end >> $file
+}
+
+# ROUTED TIMING
+extract_and_read $::env(STAGE_DIR)/azb_route.spef
+report_slack $::env(REPORT_DIR)/eco_before.txt
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts "routed: setup $setup_slack ps, hold $hold_slack ps"
+
+if {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN)} {
+    puts "routed database meets timing, passed on unchanged"
+    write_db $::env(ECO_DB)
+    exit
+}
+
+# REPAIR
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc unchanged {inst} {
+    set name [$inst getName]
+    return [expr {[dict exists $::before $name] && [lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]}]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Unchanged cells are locked in legalization, so that only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+
+# Every net on a new, resized or moved cell is routed again.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: [dict size $changed] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
+
+detailed_route \
+    -output_drc $::env(REPORT_DIR)/eco_drc.rpt \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -verbose 1
+
+# CHECKPOINT
+write_db $::env(ECO_DB)
+
+# REPORTS
+extract_and_read $::env(STAGE_DIR)/azb_eco.spef
+report_slack $::env(REPORT_DIR)/eco_after.txt
+report_clock_arrivals $::env(REPORT_DIR)/eco_latency.txt
