@@ -413,6 +413,21 @@ SRAM clock pins hang on the register tree rather than on a macro tree of
 their own, so that the buffers' arrivals match the flops'. The port budgets
 count from the mean arrival, so the insertion delay is not charged to them.
 
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it here. Two changes came
+from the first full pass: the sequencer masks the half taken by the previous
+cycle's start from the credit (bench run ``errors``), and the scoreboard's
+prefetch queue is declared as a packed array, because synthesis had stored
+the unpacked one as two wide words and the sign-off ``rtl`` check paired its
+registers wrongly (run r04). From now on an RTL change needs a reason from a
+report, a review finding or a failing test.
+
+The outline is frozen with it: core 158.976 x 120.960 um and die 163.296 x
+125.280 um (20,458 um2), 53.0% at the floorplan. ``CORE_SIZE`` in
+``flow/settings.mk`` holds it.
+
 Protocol models
 ---------------
 

@@ -37,7 +37,7 @@ export MIN_BUFFER       = BUFx2_ASAP7_75t_L A Y
 # FLOORPLAN
 # The core is sized from the synthesized cell area until RTL freeze, when
 # CORE_SIZE takes the frozen width and height in um.
-export CORE_SIZE        =
+export CORE_SIZE        = 158.976 120.960
 export CORE_UTILIZATION = 0.53
 export CORE_ASPECT      = 1.3
 export CORE_MARGIN      = 2.16

@@ -289,7 +289,7 @@ module azb_scoreboard
   logic                   launch_list;
   logic                   capture_list;
   logic [2:0]             prefetch_count;
-  logic [HEAD_BITS-1:0]   prefetch [PREFETCH];
+  logic [PREFETCH-1:0][HEAD_BITS-1:0] prefetch;  // packed, so that synthesis keeps one register per bit
   logic [HEAD_BITS-1:0]   fetched;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]            fetched_word;           // last flag and spare bits unused

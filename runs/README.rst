@@ -39,3 +39,23 @@ typical only.
      - not routed
      - 11,741
      - r02-clock-tree.rst
+   * - r03
+     - c5d154c
+     - detailed route (13 passes)
+     - +17.5
+     - 0
+     - -2.6 (FF)
+     - 0
+     - 81 (M3)
+     - 11,741
+     - r03-route.rst
+   * - r04
+     - 3acf188
+     - GDS, full sign-off (FAIL)
+     - +17.5
+     - 0
+     - -2.6 (FF)
+     - 0
+     - 81 router markers, 32,867 deck markers
+     - 8,134 (cells, sign-off)
+     - r04-signoff.rst
