@@ -139,7 +139,7 @@ $(VIEWS_DIR)/azb_top.lef: $(BUILD)/views/inputs.sha256
 # The whole build to the views, the sign-off command, and the project's own
 # checks, which run even when sign-off fails. The sub-make sits in a variable
 # so that a dry run does not start the sign-off command.
-own_checks = $(MAKE) -k check-xsim check-scan check-clock check-vt check-fanout
+own_checks = $(MAKE) -k check-xsim check-scan check-clock check-vt check-fanout check-bad-inputs check-bad-clock
 
 signoff: views
 	status=0; \
@@ -156,8 +156,9 @@ early: $(PLACE_DB)
 
 # CONTINUOUS INTEGRATION
 # The flow runs through global placement, where the chains are stitched, and
-# on through legalization, so that the checks see every cell on a site.
-ci-flow: check-floorplan early
+# on through legalization, so that the checks see every cell on a site. The
+# own checks then run once more on broken copies, and must fail.
+ci-flow: check-floorplan early check-bad-inputs
 
 ci:
 	signoff run signoff/azb.toml --only lock,design,bench,coverage,mutants

@@ -451,7 +451,7 @@ and the skew at 84 ps, against 54 ps for the registers alone.
 RTL freeze
 ----------
 
-The RTL is frozen from the commit that declares it here. Two changes came
+The RTL is frozen from commit 6494ebf, which declares it here. Two changes came
 from the first full pass: the sequencer masks the half taken by the previous
 cycle's start from the credit (bench run ``errors``), and the scoreboard's
 prefetch queue is declared as a packed array, because synthesis had stored

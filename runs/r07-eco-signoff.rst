@@ -111,4 +111,28 @@ skew 52.0 and 36.6 ps; SLVT on 2,155 of 57,972 logic cells (3.7%); worst
 flop fanout 15; 17 chains shift through; no control output unknown after
 reset.
 
+Each own check was then run once on a copy of its input broken on purpose
+(``make check-bad-inputs`` on the r07 placed database and RTL,
+``make check-bad-clock`` on the r07 final database), and each failed on the
+line that names the fault::
+
+   bad input: 50277 LVT cells swapped to SLVT
+   bad input slvt_everywhere: failed as expected: SLVT on 50635 of 50635 logic cells, 100.0%, limit 35%
+   bad input: 30 loads added to g_lane\[0\].u_lane/block\[0\]_reg/QN
+   bad input flop_fanout: failed as expected: worst flop fanout 31, limit 24, 1 outputs over
+   bad input: g_lane\[2\].u_lane/largest6\[13\]_reg/SI moved to scan_in[0]
+   bad input broken_chain: failed as expected: scan_shift: ERROR chain 0 branches after 0 flops to g_lane[2].u_lane/largest6[13]_reg, g_lane[0].u_lane/block[2]_reg
+   bad input: g_lane\[0\].u_buffer/sram is now R0
+   bad input mirrored_macro: failed as expected: FAIL buffer 0 g_lane\[0\].u_buffer/sram is R0, expected MX
+   bad input: gm_valid moved to the west edge
+   bad input moved_pin: failed as expected: FAIL port gm_valid on the west edge, expected east
+   bad input: the scoreboard's gm_valid register has no reset
+   bad input reset_xsim: failed as expected: reset_xsim: ERROR at 23114 ps: gm_valid is x
+   bad input: six HB4xp67 in front of g_lane\[0\].u_lane/block\[0\]_reg/CLK
+   bad input late_clock: failed as expected:   clk SS: insertion 694.8 ps over 350 ps at g_lane[0].u_lane/block[0]_reg/CLK
+
+The floorplan check was broken at the macro orientation and at a pin side
+only. Its other items (outline, utilization, keep-outs, chains and layers)
+have not been run on a bad input.
+
 Not run: the deck on the other 176 windows of the die.

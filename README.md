@@ -29,7 +29,7 @@ sign-off counts each SRAM at its Liberty clock energy plus the requirements'
 figure, 4.7 mW instead of 1.5 mW (4.0 instead of 0.8 for an issue list);
 with the requirements' SRAM power the same layout drops an estimated 1.62%
 and 1.36% (run r07). Both rows stand in `signoff/pending`. The RTL and the
-outline are frozen (doc/plan.rst, "RTL freeze").
+outline are frozen from commit 6494ebf (doc/plan.rst, "RTL freeze").
 
 ## Targets and results
 
@@ -52,7 +52,7 @@ Figures on the SRAMs rest on their typical-only views and are estimates.
 | outline | about 1.3:1 at 53% | core 158.976 x 120.960 um, 1.31:1, 53.0%; 61.4% after routing | r01, r07 |
 | pin edges | residual west, gate mask east, link and ring north | as specified | r01 (`check_floorplan.tcl`) |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M8 over every rail and SRAM supply pin, M9 over the core | r07 |
-| IR drop | at most 2% static per rail | VDD 4.08%, VSS 3.20% at SRAM terminals, cells within 2% (open) | r07 |
+| IR drop | at most 2% static per rail, SRAMs at 1.5 and 0.8 mW | sign-off, with the SRAMs at 4.7 and 4.0 mW: VDD 4.08%, VSS 3.20% at SRAM terminals, cells within 2% (open); with the specified SRAM power 1.62% and 1.36%, an estimate | r07 |
 | power | | 53.4 mW on the workload, an estimate | r07 |
 | DRC, LVS | no marker | 0 router markers, 0 deck markers beyond stock rules, LVS pass | r07 |
 | mutants, coverage | sign-off bars | 29 of 30 and 20 of 20 caught, 100% lines and branches | r07 |
@@ -66,12 +66,13 @@ the chip machine, and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, then the flow through detailed placement, `scripts/check_floorplan.tcl` and `signoff run --early` on the placed database |
+| `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, then the flow through detailed placement, `scripts/check_floorplan.tcl`, `signoff run --early` on the placed database and `make check-bad-inputs` |
 | `make synth floorplan scan place cts route eco final views` | the flow stage by stage, each with its database under `build/azb/STAGE/`; `views` writes the hand-off LEF, Liberty at SS and FF, netlist, SPEF and SDC to `build/azb/views/` |
 | `make signoff` | the full rebuild to GDS and views, `signoff run signoff/azb.toml`, and the project's own checks |
 | `make check-clock check-vt check-fanout` | insertion delay and skew, SLVT share, flop fanout on the final database |
 | `make model` | the two Murphi models of the region handoff (outside CI) |
 | `make check-xsim`, `make check-scan` | four-state reset simulation, scan shift simulation through every chain |
+| `make check-bad-inputs`, `make check-bad-clock` | each own check on an input broken on purpose (`tests/cases/bad_inputs`), which must fail with the line that names the fault; the first runs in CI on the placed database, the second with `make signoff` on the final one |
 
 A stage is redone when the content of its inputs or its settings changes.
 `build/` may be a link to a folder elsewhere.
