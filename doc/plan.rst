@@ -448,6 +448,23 @@ register tree that gives removal 10 ps of margin. At the clock-tree stage
 this put the core synchronizers 30 ps ahead of the earliest other register,
 and the skew at 84 ps, against 54 ps for the registers alone.
 
+Timing margins
+~~~~~~~~~~~~~~
+
+Setup is repaired 25 ps past zero at placement and after the clock tree,
+which leaves room for the wires that routing adds, and 5 ps at global
+route, since detailed routing gave setup back in every run so far. The ECO
+on the routed database repairs setup to zero with the routed parasitics.
+
+Hold is repaired 10 ps past zero after the clock tree and at global route.
+Each SRAM input that then holds by less than 20 ps at FF gets one more
+buffer, because the SRAM inputs lost 12 ps of hold from the global-route
+estimate to the routed wires in runs r03 and r04.
+The ECO leaves 8 ps at FF. The macro is placed eight times on the chip and
+timed flat there as well, where hold inside a block can read a few ps worse
+than in the block alone, because the chip's clock driver and wires differ
+from the block's own port model.
+
 RTL freeze
 ----------
 

@@ -100,7 +100,9 @@ export ROUTE_ITERATIONS = 13
 
 # ECO
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN = 2
+# The block is timed flat at the chip too, where hold inside a block can
+# read a few ps worse than alone, so the ECO leaves 8 ps at FF.
+export ECO_HOLD_MARGIN = 8
 # The port skew limit is 44.45 ps; the synchronizers keep 6 ps of it.
 export SYNC_MAX_LEAD   = 38
 
