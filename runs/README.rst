@@ -89,3 +89,13 @@ typical only.
      - 0 router markers, 0 deck markers beyond stock rules
      - 8,207 (cells, sign-off)
      - r07-eco-signoff.rst
+   * - r08
+     - c150092
+     - ECO with 8 ps hold margin, GDS, full sign-off (only ir open)
+     - +7.9
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 router markers, 0 deck markers beyond stock rules
+     - 8,212 (cells, sign-off)
+     - r08-eco-hold.rst

@@ -16,19 +16,19 @@ The block is one flat ASAP7 hard macro, top module `azb_top`, at 1.125 GHz
 (889 ps) at SS 0.63 V 100 C, with about 50,000 placed cells and six SRAMs,
 placed eight times on the chip as it is.
 
-![final layout](runs/r07-final.png)
+![final layout](runs/r08-final.png)
 
-Final layout of run r07: lanes 0 to 3 from red (south) to blue, the
+Final layout of run r08: lanes 0 to 3 from red (south) to blue, the
 scoreboard green, sequencer and settings purple, the ring node brown, the
 decision buffers and issue lists dark grey and fill light grey.
 
 **Status: not signed off.** The full rebuild went through the ECO stage to
 GDS and views, and the whole sign-off passes except the static IR drop
-(run r07): 4.08% on VDD and 3.20% on VSS against 2%, at the SRAMs only. The
+(run r08): 4.08% on VDD and 3.20% on VSS against 2%, at the SRAMs only. The
 sign-off counts each SRAM at its Liberty clock energy plus the requirements'
 figure, 4.7 mW instead of 1.5 mW (4.0 instead of 0.8 for an issue list);
 with the requirements' SRAM power the same layout drops an estimated 1.62%
-and 1.36% (run r07). Both rows stand in `signoff/pending`. The RTL and the
+and 1.36% (run r08). Both rows stand in `signoff/pending`. The RTL and the
 outline are frozen from commit 6494ebf (doc/plan.rst, "RTL freeze").
 
 ## Targets and results
@@ -37,25 +37,25 @@ Figures on the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 889 ps, slack >= 0 | +7.8 ps, TNS 0, extracted | r07 |
-| hold at SS, TT and FF | slack >= 0 | +19.9, +11.4, +2.4 ps | r07 |
-| ring clock | 4.0 ns, asynchronous | met, bounded crossings pass | r07 |
-| modes | `func`, `shift` at 200 MHz | both timed at SS, TT and FF; shift setup +608.9 ps | r07 |
-| port skew | port registers within 44.45 ps of the mean | 24.2 ps | r07 |
+| core clock at SS, setup | 889 ps, slack >= 0 | +7.9 ps, TNS 0, extracted | r08 |
+| hold at SS, TT and FF | slack >= 0 | +20.7, +13.1, +7.9 ps | r08 |
+| ring clock | 4.0 ns, asynchronous | met, bounded crossings pass | r08 |
+| modes | `func`, `shift` at 200 MHz | both timed at SS, TT and FF; shift setup +608.7 ps | r08 |
+| port skew | port registers within 44.45 ps of the mean | 24.2 ps | r08 |
 | throughput | 1 block per lane per cycle | 1.0 (`bench_lane_blocks_per_cycle`) | bench `workload` |
 | verdict latency | equal for every TU size, at most 12 cycles | 8 cycles for every size | bench `workload` |
-| placed cells | about 50,000 | 50,310 after placement, 57,972 with taps, tree and repair buffers | r01, r07 |
-| insertion delay | at most 350 ps to every flop and SRAM clock pin | 247.1 to 299.1 ps at SS | r07 (`check-clock`) |
-| skew | at most 80 ps | 52.0 ps at SS, 36.6 ps at FF | r07 (`check-clock`) |
-| flop fanout | at most 24 | 15 | r07 (`check-fanout`) |
-| SLVT share | at most 35% of cells | 3.7% | r07 (`check-vt`) |
-| outline | about 1.3:1 at 53% | core 158.976 x 120.960 um, 1.31:1, 53.0%; 61.4% after routing | r01, r07 |
+| placed cells | about 50,000 | 50,310 after placement, 58,034 with taps, tree and repair buffers | r01, r08 |
+| insertion delay | at most 350 ps to every flop and SRAM clock pin | 247.1 to 299.1 ps at SS | r08 (`check-clock`) |
+| skew | at most 80 ps | 52.0 ps at SS, 36.6 ps at FF | r08 (`check-clock`) |
+| flop fanout | at most 24 | 15 | r08 (`check-fanout`) |
+| SLVT share | at most 35% of cells | 3.7% | r08 (`check-vt`) |
+| outline | about 1.3:1 at 53% | core 158.976 x 120.960 um, 1.31:1, 53.0%; 61.5% after routing | r01, r08 |
 | pin edges | residual west, gate mask east, link and ring north | as specified | r01 (`check_floorplan.tcl`) |
-| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M8 over every rail and SRAM supply pin, M9 over the core | r07 |
-| IR drop | at most 2% static per rail, SRAMs at 1.5 and 0.8 mW | sign-off, with the SRAMs at 4.7 and 4.0 mW: VDD 4.08%, VSS 3.20% at SRAM terminals, cells within 2% (open); with the specified SRAM power 1.62% and 1.36%, an estimate | r07 |
-| power | | 53.4 mW on the workload, an estimate | r07 |
-| DRC, LVS | no marker | 0 router markers, 0 deck markers beyond stock rules, LVS pass | r07 |
-| mutants, coverage | sign-off bars | 29 of 30 and 20 of 20 caught, 100% lines and branches | r07 |
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M8 over every rail and SRAM supply pin, M9 over the core | r08 |
+| IR drop | at most 2% static per rail, SRAMs at 1.5 and 0.8 mW | sign-off, with the SRAMs at 4.7 and 4.0 mW: VDD 4.08%, VSS 3.20% at SRAM terminals, cells within 2% (open); with the specified SRAM power 1.62% and 1.36%, an estimate | r08 |
+| power | | 53.4 mW on the workload, an estimate | r08 |
+| DRC, LVS | no marker | 0 router markers, 0 deck markers beyond stock rules, LVS pass | r08 |
+| mutants, coverage | sign-off bars | 29 of 30 and 20 of 20 caught, 100% lines and branches | r08 |
 
 ## Build and test
 
@@ -97,9 +97,11 @@ A stage is redone when the content of its inputs or its settings changes.
   (run r05). The feed points assume that every copy of the macro sits on the
   chip's bump grid at the alignment in `signoff/azb.toml`.
 - Detailed routing stops after 13 passes, because the router's stubborn-tile
-  pass needed more than the machine's 47 GB twice. Runs r06 and r07 reached
+  pass needed more than the machine's 47 GB twice. Runs r06, r07 and r08 reached
   0 markers within them.
-- The deck runs on 45 of the die's 221 windows; the others were not checked.
+- The deck runs on 45 of the die's 221 windows. Six more draws on the r07
+  layout, which differs from r08 only by 64 hold buffers, passed too, and
+  together the seven reached about 97 windows. The others were not checked.
 - Mutant 16 (issue list 1 write enable stuck at 1) survives. It writes only
   an entry that has just been read and that the next order rewrites before
   reading, so no port shows it.
