@@ -8,8 +8,8 @@ than in the block alone. 52 endpoints held by less than 8 ps at FF in r07,
 all on short lane paths (``end2`` to ``end3``, ``hadamard.block_sum``) and
 scan inputs. So ``ECO_HOLD_MARGIN`` went from 2 to 8 ps (doc/plan.rst,
 "Timing margins"), and the ECO stage, fill, GDS and views ran again on the
-routed database of run r06 (commit c150092), at 12 threads. The route stage and everything
-before it were unchanged and not rerun.
+routed database of run r06 (commit c150092), at 12 threads. The route
+stage and everything before it were unchanged and not rerun.
 
 ECO
 ---
@@ -97,6 +97,9 @@ off::
 
    VDD: worst 11.3 mV (1.62% of 0.7 V) at clkbuf_0_g_lane\[3\].u_lane/clk_stage\[3\] (92.7180, 98.5500)
    VSS: worst 9.5 mV (1.36% of 0.7 V) at clkbuf_4_1_0_g_lane\[0\].u_lane/clk_input (5.3460, 8.1000)
+
+``r08-ir-vdd.png`` shows the VDD drop at every cell terminal, blue at none
+and red at 14 mV (2%).
 
 Own checks
 ----------
