@@ -109,7 +109,31 @@ check-bad-inputs check-bad-clock``: all pass. clk insertion 247.1 to
 299.1 ps at SS and 161.1 to 197.7 ps at FF, skew 52.0 and 36.6 ps (the
 hold buffers sit on data paths only); SLVT on 2,155 of 58,034 logic cells
 (3.7%); worst flop fanout 15; 17 chains shift through; no control output
-unknown after reset; each check failed on its broken input.
+unknown after reset; each check failed on its broken input. Two more
+floorplan cases were added after this run (a supply strap on M5, a cell in
+a macro halo) and run on the same placed database. The bad-input lines, the
+clock case on the r08 final database::
+
+   bad input: 50277 LVT cells swapped to SLVT
+   bad input slvt_everywhere: failed as expected: SLVT on 50635 of 50635 logic cells, 100.0%, limit 35%
+   bad input: 30 loads added to g_lane\[0\].u_lane/block\[0\]_reg/QN
+   bad input flop_fanout: failed as expected: worst flop fanout 31, limit 24, 1 outputs over
+   bad input: g_lane\[2\].u_lane/largest6\[13\]_reg/SI moved to scan_in[0]
+   bad input broken_chain: failed as expected: scan_shift: ERROR chain 0 branches after 0 flops to g_lane[2].u_lane/largest6[13]_reg, g_lane[0].u_lane/block[2]_reg
+   bad input: g_lane\[0\].u_buffer/sram is now R0
+   bad input mirrored_macro: failed as expected: FAIL buffer 0 g_lane\[0\].u_buffer/sram is R0, expected MX
+   bad input: gm_valid moved to the west edge
+   bad input moved_pin: failed as expected: FAIL port gm_valid on the west edge, expected east
+   bad input: a 10 um VDD strap on M5
+   bad input supply_strap_m5: failed as expected: FAIL VDD has a 10.0 um strap on M5
+   bad input: input5050 moved against g_lane\[0\].u_buffer/sram
+   bad input cell_in_halo: failed as expected: FAIL 1 cells inside a macro halo of 1.08 um
+   bad input: the scoreboard's gm_valid register has no reset
+   bad input reset_xsim: failed as expected: reset_xsim: ERROR at 23114 ps: gm_valid is x
+   bad input late_clock: failed as expected:   clk SS: insertion 694.8 ps over 350 ps at g_lane[0].u_lane/block[0]_reg/CLK
+
+The floorplan check's outline, utilization, tap, soft-blockage, chain and
+layer-setting items have not been run on a bad input.
 
 DRC windows
 -----------

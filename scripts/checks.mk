@@ -63,6 +63,10 @@ check-bad-inputs: $(PLACE_DB)
 	$(call expect_failure,mirrored_macro,env CHECK_DB=$(BAD_DIR)/mirrored_macro.odb $(OPENROAD) scripts/check_floorplan.tcl,^FAIL buffer 0 .* is R0$(comma) expected MX)
 	$(call break_database,moved_pin,$(PLACE_DB))
 	$(call expect_failure,moved_pin,env CHECK_DB=$(BAD_DIR)/moved_pin.odb $(OPENROAD) scripts/check_floorplan.tcl,^FAIL port gm_valid on the west edge)
+	$(call break_database,supply_strap_m5,$(PLACE_DB))
+	$(call expect_failure,supply_strap_m5,env CHECK_DB=$(BAD_DIR)/supply_strap_m5.odb $(OPENROAD) scripts/check_floorplan.tcl,^FAIL VDD has a 10.0 um strap on M5)
+	$(call break_database,cell_in_halo,$(PLACE_DB))
+	$(call expect_failure,cell_in_halo,env CHECK_DB=$(BAD_DIR)/cell_in_halo.odb $(OPENROAD) scripts/check_floorplan.tcl,^FAIL 1 cells inside a macro halo)
 	@rm -rf $(BAD_DIR)/reset_xsim && mkdir -p $(BAD_DIR)/reset_xsim
 	@cp -r design.json rtl model tb $(BAD_DIR)/reset_xsim/
 	@sed -i '/^ *gm_valid <= 1.b0;$$/d' $(BAD_DIR)/reset_xsim/rtl/azb_scoreboard.sv
