@@ -125,17 +125,27 @@ $(FINAL_GDS): $(BUILD)/final/inputs.sha256
 
 # HAND-OFF VIEWS
 # Each Liberty view is written in a session of its own corner, since a
-# session with both gives the fast view the slow clock-to-output. The SDC of
+# session with both gives the fast view the slow clock-to-output. The early
+# views, for hold at the chip, follow from the late ones. The SDC of
 # each mode is written in a session of its own too.
 $(BUILD)/views/inputs.sha256: $(FINAL_GDS) FORCE
 	$(call stamp,$(FINAL_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/common.tcl flow/views.tcl,$(FINAL_SETTINGS))
 
 $(VIEWS_DIR)/azb_top.lef: $(BUILD)/views/inputs.sha256
-	@mkdir -p $(BUILD)/views_shift $(BUILD)/views_slow $(BUILD)/views_fast
+	@mkdir -p $(BUILD)/views_shift $(BUILD)/views_slow $(BUILD)/views_fast $(BUILD)/views_slow_early $(BUILD)/views_fast_early
 	$(call run_stage,views,$(OPENROAD) flow/views.tcl)
 	$(call run_stage,views_shift,env VIEW_MODE=shift $(OPENROAD) flow/views.tcl)
 	$(call run_stage,views_slow,env VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
 	$(call run_stage,views_fast,env VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_slow_early,env VIEW_CORNER=slow VIEW_EARLY=1 $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_fast_early,env VIEW_CORNER=fast VIEW_EARLY=1 $(OPENROAD) flow/views.tcl)
+
+# GRID PROBE
+# The grid of the current settings on another database, for IR runs before a
+# rebuild: make grid-probe PROBE_IN=FILE.odb PROBE_OUT=FILE.odb
+.PHONY: grid-probe
+grid-probe:
+	$(OPENROAD) scripts/grid_probe.tcl
 
 # SIGN-OFF
 # The whole build to the views, the sign-off command, and the project's own

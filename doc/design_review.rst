@@ -236,8 +236,8 @@ Bench runs are named by their ``+test=`` plusarg in design.json.
        reserved below five lanes.
      - bench ``commit``
 
-Surviving mutant
-----------------
+Surviving mutants
+-----------------
 
 Sign-off mutant 16 holds the write enable of issue list 1 at 1 and is not
 caught. The SRAM's chip enable is still high only for a link write to list 1
@@ -268,3 +268,27 @@ mutant:
   followed by shorter orders on both lists.
 
 The mutant stays listed as a survivor.
+
+Sign-off mutant 30 holds bit 8 of the first partial sum of the quotient
+product in lane 1's QP scale (``rtl/azb_qp_scale.sv``) at 0. That partial
+sum is ``a0*M + 2*a1*M``, where ``a0`` and ``a1`` are the two low bits of
+``511 - offset`` and ``M`` is the reciprocal of the table. The mutant is
+equivalent by arithmetic:
+
+- For QP mod 6 from 0 to 4, ``M`` is 20481, 23040, 26113, 29185 or 32768.
+  Modulo 512 these are 1, 0, 1, 1 and 0, so ``M``, ``2M`` and ``3M`` are at
+  most 3 modulo 512, and bit 8 of the partial sum is never 1. The mutant
+  changes nothing.
+- For QP mod 6 = 5, ``M`` is 36863, which is 2047 modulo 2048. The whole sum
+  ``(511 - offset) * M + (M - 1)`` is then ``1535 + offset`` modulo 2048,
+  between 1535 and 2046 for every offset from 0 to 511. Where the mutant
+  clears bit 8 it takes 256 from the sum, which leaves the low 11 bits
+  between 1279 and 1790, so no borrow reaches bit 11, and the quotient
+  ``sum >> 11`` is unchanged.
+
+The quotient, and so the limit, is the same for every QP and offset. The
+check's equivalence proof of this mutant does not finish within its time
+on the multiplier, and a clean run of ``make signoff`` with nothing else on
+the machine left it a survivor too, so machine load is not its cause. It
+stays listed as a survivor.
+

@@ -53,6 +53,17 @@ proc placed_box {inst box} {
     error "[$inst getName]: orientation [$inst getOrient] not handled"
 }
 
+# SRAM pin straps reach across the halo on both sides, short of the rows'
+# rail straps and within the core, to meet the M9 straps beside the macro.
+proc sram_strap_reach {inst} {
+    set bbox [$inst getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set reach [ord::microns_to_dbu [expr {$::env(MACRO_HALO) - $::env(SRAM_STRAP_GAP)}]]
+    set x0 [expr {max([$bbox xMin] - $reach, [$core xMin])}]
+    set x1 [expr {min([$bbox xMax] + $reach, [$core xMax])}]
+    return [list $x0 $x1]
+}
+
 proc draw_m8 {wire box width} {
     lassign $box x0 y0 x1 y1
     set y [expr {($y0 + $y1) / 2}]
@@ -75,10 +86,12 @@ foreach net_name {VDD VSS} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![[$inst getMaster] isBlock]} continue
+        set reach [sram_strap_reach $inst]
         foreach mpin [[$iterm getMTerm] getMPins] {
             foreach box [$mpin getGeometry] {
                 if {[$box getTechLayer] eq $m4} {
-                    lappend pins [placed_box $inst $box]
+                    lassign [placed_box $inst $box] x0 y0 x1 y1
+                    lappend pins [list [lindex $reach 0] $y0 [lindex $reach 1] $y1]
                 }
             }
         }
@@ -94,3 +107,129 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "M8 straps over rails and SRAM pins: $straps"
+
+# SRAM HALO CUTS
+# pdngen joins each SRAM supply pin to M9 only where the pin crosses an M9
+# strap of its own net, so an issue list has one M9 strap a pin on VSS, and
+# its current ran along that strap and off the macro before it met a bump.
+# Each M8 pin strap now also meets the M9 straps of its net that lie in the
+# halo, through two rows of single cuts at the stack pitch. With
+# SRAM_CROSS_STACKS set, each pin also gets a stack up to its M8 strap under
+# every M9 strap of the other net, in the columns that the first stacks
+# already take. That option adds landing pads on M5 to M7 over the SRAMs and
+# is off in the flow.
+set m9 [$tech findLayer M9]
+
+proc via_layers {box} {
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} { set via [$box getTechVia] }
+    return [list $via [[$via getBottomLayer] getName]]
+}
+
+set via89 [$tech findVia VIA89]
+set cut_pitch [ord::microns_to_dbu $::env(STACK_CUT_PITCH)]
+set added_stacks 0
+set halo_vias 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set bbox [$inst getBBox]
+    lassign [sram_strap_reach $inst] reach_x0 reach_x1
+
+    # stacks and M9 straps of each net over the macro and its halo
+    set stacks [dict create]
+    set straps9 [dict create]
+    foreach net_name {VDD VSS} {
+        dict set stacks $net_name {}
+        dict set straps9 $net_name {}
+        foreach wire [[$block findNet $net_name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box xMax] <= $reach_x0 || [$box xMin] >= $reach_x1} continue
+                if {[$box yMax] <= [$bbox yMin] || [$box yMin] >= [$bbox yMax]} continue
+                if {[$box isVia]} {
+                    lassign [via_layers $box] via bottom
+                    lassign [$box getViaXY] x y
+                    if {[$box xMin] < [$bbox xMin] || [$box xMax] > [$bbox xMax]} continue
+                    if {$bottom in {M4 M5 M6 M7}} {
+                        dict lappend stacks $net_name [list $x $y $via]
+                    }
+                }
+            }
+        }
+        # pdngen keeps the M9 straps as the block pins
+        foreach port [[$block findNet $net_name] getBTerms] {
+            foreach pin [$port getBPins] {
+                foreach box [$pin getBoxes] {
+                    if {[$box getTechLayer] ne $m9} continue
+                    if {[$box xMax] <= $reach_x0 || [$box xMin] >= $reach_x1} continue
+                    dict lappend straps9 $net_name [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+    }
+
+    # pin centres of each net
+    set pin_rows [dict create VDD {} VSS {}]
+    foreach iterm [$inst getITerms] {
+        set net_name [[$iterm getNet] getName]
+        if {![dict exists $pin_rows $net_name]} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne $m4} continue
+                lassign [placed_box $inst $box] x0 y0 x1 y1
+                dict lappend pin_rows $net_name [expr {($y0 + $y1) / 2}]
+            }
+        }
+    }
+
+    foreach net_name {VDD VSS} other {VSS VDD} {
+        set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+
+        # M4 to M8 stacks in the other net's columns
+        set template [dict create]
+        foreach via [dict get $stacks $other] {
+            lassign $via x y v
+            dict lappend template $x [list $y $v]
+        }
+        set base [lindex [lsort -integer -unique [dict get $pin_rows $other]] 0]
+        if {!$::env(SRAM_CROSS_STACKS)} { set template {} }
+        dict for {x vias} $template {
+            set offsets {}
+            foreach entry $vias {
+                lassign $entry y v
+                if {abs($y - $base) <= 100} { lappend offsets [list [expr {$y - $base}] $v] }
+            }
+            foreach pin_y [lsort -integer -unique [dict get $pin_rows $net_name]] {
+                foreach entry $offsets {
+                    lassign $entry offset v
+                    odb::dbSBox_create $wire $v $x [expr {$pin_y + $offset}] STRIPE
+                }
+                incr added_stacks
+            }
+        }
+
+        # M8 to M9 cuts in the halo
+        set margin [ord::microns_to_dbu 0.03]
+        set half_cut [ord::microns_to_dbu 0.02]
+        foreach strap [dict get $straps9 $net_name] {
+            lassign $strap s0 s1
+            foreach side [list [list $reach_x0 [$bbox xMin]] [list [$bbox xMax] $reach_x1]] {
+                lassign $side h0 h1
+                set o0 [expr {max($s0, $h0) + $margin + $half_cut}]
+                set o1 [expr {min($s1, $h1) - $margin - $half_cut}]
+                if {$o1 < $o0} continue
+                set columns [expr {($o1 - $o0) / $cut_pitch + 1}]
+                set x_first [expr {($o0 + $o1 - ($columns - 1) * $cut_pitch) / 2}]
+                foreach pin_y [lsort -integer -unique [dict get $pin_rows $net_name]] {
+                    for {set column 0} {$column < $columns} {incr column} {
+                        set x [expr {$x_first + $column * $cut_pitch}]
+                        foreach dy [list [expr {-$cut_pitch / 2}] [expr {$cut_pitch / 2}]] {
+                            odb::dbSBox_create $wire $via89 $x [expr {$pin_y + $dy}] STRIPE
+                            incr halo_vias
+                        }
+                    }
+                }
+            }
+        }
+    }
+}
+puts "SRAM stacks added: $added_stacks, halo cuts: $halo_vias"

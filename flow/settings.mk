@@ -60,6 +60,8 @@ export M9_WIDTH         = 1.98
 export M9_PITCH         = 6.0
 export STACK_CUT_PITCH  = 0.114
 export STACK_COLUMNS    = 2
+export SRAM_STRAP_GAP   = 0.1
+export SRAM_CROSS_STACKS = 0
 
 # SCAN
 export CORE_CHAINS      = 16

@@ -27,6 +27,8 @@ if {$corner eq ""} {
     exit
 }
 
+set early [expr {[info exists ::env(VIEW_EARLY)] && $::env(VIEW_EARLY)}]
+
 # LIBERTY
 # One corner a session, and no driving cell on the inputs: the parent's own
 # drivers would otherwise be counted twice in every arc. The arcs then see a
@@ -40,6 +42,12 @@ set source [open $::env(FUNC_SDC)]
 set constraints [read $source]
 close $source
 regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
+if {$early} {
+    # Liberty arcs hold the raw delays, so the early view drops the exceptions.
+    set constraints [string map [list "\\\n" " "] $constraints]
+    regsub -all -line {^set_(false_path|max_delay|min_delay|multicycle_path) .*$} $constraints {} constraints
+    set corner ${corner}_early
+}
 set model_sdc $views/azb_top_model_$corner.sdc
 set output [open $model_sdc w]
 puts $output $constraints
@@ -52,7 +60,96 @@ read_spef $views/azb_top.spef
 # The model also states the insertion itself as min_clock_tree_path and
 # max_clock_tree_path arcs on clk and ring_clk, which the chip's clock tree
 # builder balances against unless told -no_insertion_delay. The model is
-# written without the derates, which it sets aside, and every clock-to-output
-# arc holds the longest path, also for hold, since the writer keeps no
-# shortest-path table. VDD and VSS come out as plain input pins.
-write_timing_model -library_name azb_top_$corner $views/azb_top_$corner.lib
+# written without the derates, which it sets aside. Its clock-to-output arcs
+# hold the longest path only, since the writer keeps no shortest-path table,
+# so this late view serves setup and the early view below serves hold. VDD
+# and VSS come out as plain input pins.
+if {!$early} {
+    write_timing_model -library_name azb_top_$corner $views/azb_top_$corner.lib
+    exit
+}
+
+# EARLIEST OUTPUT TIMES
+# The early view is the late one with every output arc rewritten from the
+# shortest path: the arrival from the clock edge at its port, or the delay
+# from the reset port, at each load of the table, and the fastest transition
+# at the port. The chip reads it with read_liberty -min (set_min_library).
+unset_timing_derate
+set late_name [string range $corner 0 end-6]
+set source [open $views/azb_top_$late_name.lib]
+set lines [split [read $source] "\n"]
+close $source
+
+proc early_value {port related type kind load} {
+    set edge [expr {[string match *rise* $kind] ? "rise" : "fall"}]
+    set key [list $port $related $type $kind $load]
+    if {[dict exists $::early_values $key]} {
+        return [dict get $::early_values $key]
+    }
+    if {[string match *transition $kind]} {
+        set value [get_property [get_ports $port] slew_min_$edge]
+    } else {
+        # The resets' input delays count from clk and ring_clk, so a clock's
+        # earliest path that starts at a port is passed over.
+        set from [expr {$type eq "combinational" ? [get_ports $related] : [get_clocks $related]}]
+        set value ""
+        foreach path_end [find_timing_paths -path_delay min -from $from -${edge}_to [get_ports $port] \
+                              -endpoint_path_count 20 -unique_paths_to_endpoint] {
+            set path [$path_end path]
+            set start [get_full_name [[$path start_path] pin]]
+            if {$type eq "combinational"} {
+                set value [expr {[sta::time_sta_ui [$path arrival]] - [sta::time_sta_ui [[$path start_path] arrival]]}]
+                break
+            }
+            if {[llength [get_ports -quiet $start]] == 0} {
+                set value [sta::time_sta_ui [$path arrival]]
+                break
+            }
+        }
+        if {$value eq ""} {
+            puts "Error: no $edge path from $related to $port"
+            exit 1
+        }
+    }
+    dict set ::early_values $key $value
+    return $value
+}
+
+set ::early_values [dict create]
+set output [open $views/azb_top_$corner.lib w]
+set pin ""
+set direction ""
+set arcs 0
+set current_load ""
+foreach line $lines {
+    if {[regexp {^library \(azb_top_} $line]} {
+        set line "library (azb_top_$corner) \{"
+    } elseif {[regexp {^    pin\("([^"]+)"\)} $line -> name]} {
+        set pin $name
+        set direction ""
+    } elseif {[regexp {^      direction : (\w+);} $line -> direction]} {
+    } elseif {[regexp {related_pin : "([^"]+)";} $line -> related]} {
+    } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+    } elseif {[regexp {^\s+(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> kind]} {
+    } elseif {[regexp {^(\s+)index_1\("([^"]+)"\);} $line -> indent loads]} {
+        set loads [lmap load [split $loads ,] {string trim $load}]
+    } elseif {$direction eq "output" && [regexp {^(\s+)values\("[^"]+"\);} $line -> indent]} {
+        if {$type ni {rising_edge combinational}} {
+            puts "Error: output $pin has an arc of type $type"
+            exit 1
+        }
+        set values {}
+        foreach load $loads {
+            if {$load ne $current_load} {
+                set_load $load [all_outputs]
+                set current_load $load
+            }
+            lappend values [format %.5f [early_value $pin $related $type $kind $load]]
+        }
+        set line "${indent}values(\"[join $values ,]\");"
+        incr arcs
+    }
+    puts $output $line
+}
+close $output
+puts "early view: $arcs output tables rewritten"

@@ -177,10 +177,13 @@ if {$side eq "netlist"} {
 set source [open [need_file $table_file]]
 set netlist [read $source]
 close $source
-read_liberty [need_file $views/azb_top_$corner.lib]
-set cells [get_lib_cells -quiet azb_top_$corner/azb_top]
-if {[llength $cells] != 1} {
-    fail "$views/azb_top_$corner.lib has no cell azb_top in a library azb_top_$corner"
+# The late view serves setup and the early view hold, as the chip reads them.
+read_liberty -max [need_file $views/azb_top_$corner.lib]
+read_liberty -min [need_file $views/azb_top_${corner}_early.lib]
+foreach library [list azb_top_$corner azb_top_${corner}_early] {
+    if {[llength [get_lib_cells -quiet $library/azb_top]] != 1} {
+        fail "the views have no cell azb_top in a library $library"
+    }
 }
 
 # The pins come as bus members and as the buses themselves.

@@ -124,23 +124,29 @@ check-views-timing:
 	done; \
 	exit $$status
 
-# A LEF with one pin moved, and an SS Liberty with one setup arc changed.
+# A LEF with one pin moved, an SS Liberty with one setup arc changed, and an
+# FF early Liberty with one output arc later.
 check-bad-views:
-	@rm -rf $(BAD_DIR)/views_moved_pin $(BAD_DIR)/views_changed_arc
-	@mkdir -p $(BAD_DIR)/views_moved_pin $(BAD_DIR)/views_changed_arc
+	@rm -rf $(BAD_DIR)/views_moved_pin $(BAD_DIR)/views_changed_arc $(BAD_DIR)/views_late_output
+	@mkdir -p $(BAD_DIR)/views_moved_pin $(BAD_DIR)/views_changed_arc $(BAD_DIR)/views_late_output
 	@$(VIEWS_PYTHON) $(BAD_CASES)/views_moved_pin.py $(VIEWS_DIR)/azb_top.lef $(BAD_DIR)/views_moved_pin/azb_top.lef
 	$(call expect_failure,views_moved_pin,$(VIEWS_PYTHON) scripts/check_views.py $(BAD_DIR)/views_moved_pin/azb_top.lef $(FINAL_GDS),^check_views: FAIL pin gm_valid is .* in the LEF and .* in the GDS)
 	@for view in $(VIEWS_DIR)/*; do ln -s $$(realpath $$view) $(BAD_DIR)/views_changed_arc/; done
 	@rm $(BAD_DIR)/views_changed_arc/azb_top_slow.lib
 	@$(VIEWS_PYTHON) $(BAD_CASES)/views_changed_arc.py $(VIEWS_DIR)/azb_top_slow.lib $(BAD_DIR)/views_changed_arc/azb_top_slow.lib
 	$(call expect_failure,views_changed_arc,$(MAKE) --no-print-directory check-views-timing VIEWS_CORNERS=slow VIEWS_DIR=$(BAD_DIR)/views_changed_arc VIEWS_CHECK_DIR=$(BAD_DIR)/views_changed_arc/check,^check_views: FAIL slow res_data setup differs by -?[0-9.]+ ps at res_data\[0\])
+	@for view in $(VIEWS_DIR)/*; do ln -s $$(realpath $$view) $(BAD_DIR)/views_late_output/; done
+	@rm $(BAD_DIR)/views_late_output/azb_top_fast_early.lib
+	@$(VIEWS_PYTHON) $(BAD_CASES)/views_late_early_output.py $(VIEWS_DIR)/azb_top_fast_early.lib $(BAD_DIR)/views_late_output/azb_top_fast_early.lib
+	$(call expect_failure,views_late_output,$(MAKE) --no-print-directory check-views-timing VIEWS_CORNERS=fast VIEWS_DIR=$(BAD_DIR)/views_late_output VIEWS_CHECK_DIR=$(BAD_DIR)/views_late_output/check,^check_views: FAIL fast res_credit min differs by -?[0-9.]+ ps at res_credit)
 
 # IR DROP AT THE SPECIFIED SRAM POWER
 # The sign-off charges each SRAM its view's power (about 3.2 mW), above the
-# specified 1.5 and 0.8 mW, and cannot charge less. Two more power and IR runs
-# add power to one SRAM size each, and the drop with the specified power
-# follows by superposition from the sign-off run's own folder. The two runs
-# fail on the drop by design, so only their reports are read.
+# specified 1.5 and 0.8 mW, which the specification gives for IR analysis.
+# Two more power and IR runs add power to one SRAM size each, and the drop
+# with the specified power follows by superposition from the sign-off run's
+# own folder. The two runs can fail on the drop, so only their reports are
+# read.
 .PHONY: check-ir-share check-bad-ir-share
 IR_SHARE_DIR := build/checks/ir_share
 IR_BASE ?= build/signoff/azb
