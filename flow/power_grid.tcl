@@ -232,4 +232,12 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# A wire left empty would write a bare ROUTED statement into the DEF.
+foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        if {[llength [$wire getWires]] == 0} {
+            odb::dbSWire_destroy $wire
+        }
+    }
+}
 puts "SRAM stacks added: $added_stacks, halo cuts: $halo_vias"
