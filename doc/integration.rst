@@ -8,9 +8,9 @@ the same GDS, with the same orientation, bump alignment and timing views.
 The ports and what is seen at them are specified in doc/interface.rst, and
 the floorplan, clocking and power grid are derived in doc/plan.rst.
 
-The block is not signed off. Every sign-off check of the release run (r10)
-passes except the static IR drop on VSS, which is covered under "Power"
-and "Open items".
+The block is signed off in release 1.1. Every sign-off check of the release
+run (r12, commit 07ede88) passes, and so do the project's own checks. The
+sign-off covers R0 at the bump alignment under "Power" only.
 
 Figures
 -------
@@ -44,7 +44,7 @@ Outline and placement
      - frozen outline
    * - utilization
      - 53.0% at the floorplan, 61.5% after routing
-     - r01, r10
+     - r01, r12
    * - SRAMs inside
      - four ``fakeram_256x64``, two ``fakeram7_256x32``
      - RTL
@@ -188,53 +188,47 @@ Placement rule for all eight copies:
 
 The sign-off charges each SRAM the power of its view, about 3.2 mW at
 889 ps, which is more than the specification's 1.5 mW per decision buffer
-and 0.8 mW per issue list. Runs up to r08 added the specification's figure
-on top of the view's power. The alignment was chosen in run r09 as the one
-with the lowest drop on the worse rail.
+and 0.8 mW per issue list. The alignment was chosen in run r09 as the one
+with the lowest drop on the worse rail. Since run r11 the M8 strap over
+each SRAM supply pin reaches across the halo and meets the M9 straps of its
+net there (doc/plan.rst, "Power grid"), which brought VSS within 2% at
+every alignment tried.
 
 Static IR drop by bump alignment (VDD bump, VSS bump in um of the macro
-frame, r08 routed database, estimates):
+frame, SRAMs at their views' power, estimates):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 40 15 15 30
 
    * - alignment
      - VDD
      - VSS
-     - SRAM power
      - run
    * - (55, 10), (30, 35), signed off
      - 1.71%
-     - 2.65%
-     - views
-     - r09
-   * - (55, 10), (30, 35), signed off
-     - 1.57%
-     - 1.25%
-     - specification
-     - r09
-   * - (25, 25), (50, 50), before r09
+     - 1.83%
+     - r11 (r10 layout), r12
+   * - (25, 25), (50, 50)
      - 3.27%
-     - 2.58%
-     - views
-     - r09
+     - 1.91%
+     - r11 (r10 layout)
    * - (30, 35), (55, 10)
      - 3.43%
-     - 2.45%
-     - views
-     - r09
+     - 1.77%
+     - r11 (r10 layout)
    * - (10, 10), (35, 35), the worst tried
      - 4.11%
-     - 1.79%
-     - views
-     - r09
+     - 1.71%
+     - r11 (r10 layout)
 
-The row with the specification's SRAM power takes the views' own power off
-by superposition from two more IR runs on the same database
-(``make check-ir-share``). At the views' power the worst point is at an
-SRAM and every standard cell stays within 2%. The figures of the release
-run are in the README.
+At the signed-off alignment the worst VDD point is a clock buffer of lane 3
+and the worst VSS point is issue list 1's SRAM. At every other alignment
+tried, issue list 1 misses 2% on VDD, because its one VDD strap carries its
+whole current to a bump that no longer lies on it. ``make check-ir-share``
+gives the drop with the specification's SRAM power, by superposition from
+two more IR runs on the same database. The figures of the release run are
+in the README.
 
 Clocks
 ------
@@ -258,32 +252,32 @@ no phase relation between the two clocks.
    * - ``clk`` insertion at SS
      - 247.1 to 299.1 ps
      - at most 350 ps
-     - r10
+     - r12
      - estimate
    * - ``clk`` insertion at FF
-     - 161.1 to 197.7 ps
+     - 161.1 to 197.8 ps
      -
-     - r10
+     - r12
      - estimate
    * - ``clk`` skew at SS
      - 52.0 ps
      - at most 80 ps
-     - r10
+     - r12
      - estimate
    * - ``clk`` skew at FF
      - 36.6 ps
      -
-     - r10
+     - r12
      - estimate
    * - port skew at SS (port registers from the mean)
      - 24.2 ps
      - at most 44.45 ps
-     - r10
+     - r12
      - estimate
    * - mean arrival at SS, as the port budgets use it
      - 255.3 ps
      -
-     - r10
+     - r12
      - estimate
    * - ``ring_clk`` insertion and skew
      - reported only
@@ -411,14 +405,14 @@ in and out in shift.
    * - 0 to 15 (``scan_in[15:0]``, ``scan_out[15:0]``)
      - ``clk``
      - 466 flops, 467 in chain 15
-     - r10
+     - r12
    * - 16 (``scan_in[16]``, ``scan_out[16]``)
      - ``ring_clk``
      - 146 flops
-     - r10
+     - r12
 
 All 17 chains shift through in simulation on the final netlist
-(``make check-scan``, r10). Only ``func`` and shift are timed. Capture
+(``make check-scan``, r12). Only ``func`` and shift are timed. Capture
 (``scan_en`` low, ``test_mode`` high) is not a timed mode.
 
 Timing margins
@@ -439,23 +433,23 @@ therefore left hold 8 ps past zero at FF.
      - basis
    * - setup, ``func``, SS
      - +7.9 ps
-     - r10
+     - r12
      - estimate
    * - setup, ``func``, TT / FF
-     - +112.9 / +165.4 ps
-     - r10
+     - +114.2 / +164.8 ps
+     - r12
      - estimate
    * - setup, shift, SS
-     - +608.7 ps
-     - r10
+     - +608.6 ps
+     - r12
      - estimate
    * - hold, ``func`` and shift, SS / TT / FF
-     - +20.7 / +13.1 / +7.9 ps
-     - r10
+     - +21.7 / +13.1 / +7.9 ps
+     - r12
      - estimate
    * - TNS, every mode and corner
      - 0
-     - r10
+     - r12
      - estimate
 
 These slacks include 25 ps setup and 8 ps hold uncertainty on ``clk``,
@@ -509,6 +503,13 @@ on the SRAM views, so their timing is an estimate.
    * - Liberty, FF
      - ``views/azb_top_fast.lib``
      - the same at FF
+   * - early Liberty, SS
+     - ``views/azb_top_slow_early.lib``
+     - the SS view with every output arc taken from the shortest path, for
+       hold
+   * - early Liberty, FF
+     - ``views/azb_top_fast_early.lib``
+     - the same at FF
    * - routed netlist
      - ``views/azb_top.v``
      - without fill and tap cells
@@ -530,17 +531,54 @@ clock-to-output arc counts from the edge at the clock pin and includes the
 insertion delay. The insertion itself is stated as ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs on ``clk`` and ``ring_clk``, which a clock
 tree builder balances against unless it is told to ignore them. The models
-leave out the OCV derates, and each clock-to-output arc holds the longest
-path, for hold too. ``make check-views`` holds each Liberty view to the
-routed netlist and SPEF under the ``func`` SDC, port group by port group,
-within 10 ps. Input setup and hold and the latest output times agree, but
-the earliest output times of the Liberty views are up to 107 ps late at SS
-and 68 ps at FF (``gm_valid``, ``rc_ready``, ``res_credit``,
-``ring_out_valid``, ``scan_out`` and the ``gm_`` data). A receiver that
-holds against these outputs with the Liberty view alone reads its hold
-slack that much too high, so the chip must check hold at the receivers of
-these outputs in its flat timing of the copies, with the netlist, SPEF and
-SDC.
+leave out the OCV derates.
+
+Each corner has two views, which serve different checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - serves
+   * - ``azb_top_slow.lib``, ``azb_top_fast.lib`` (late)
+     - setup at the block's inputs and at the receivers of its outputs,
+       hold at its inputs, and the clock insertion; read with
+       ``read_liberty -max`` (the max library of ``set_min_library``)
+   * - ``azb_top_slow_early.lib``, ``azb_top_fast_early.lib`` (early)
+     - hold at the receivers of the block's outputs; read with
+       ``read_liberty -min`` (the min library)
+
+The late views hold the longest path in each clock-to-output arc, since
+``write_timing_model`` keeps one path an arc. The early views are the late
+ones with every output table rewritten from the shortest path: the arrival
+from the clock edge at the port, or the delay from the reset port, at each
+load of the table, and the fastest transition at the port. The input arcs
+are the late views' own. ``make check-views`` holds each pair to the routed
+netlist and SPEF under the ``func`` SDC, port group by port group, within
+10 ps: input setup and hold and the latest output times from the late
+view, the earliest output times from the early view. The largest
+differences, Liberty minus netlist in slack, run r12:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - check
+     - SS
+     - FF
+   * - input setup
+     - +9.1 ps (``res_data[642]``)
+     - +6.2 ps (``rc_data[31]``)
+   * - input hold
+     - -7.4 ps (``res_data[95]``)
+     - -5.8 ps (``rc_data[0]``)
+   * - latest output time (late view)
+     - +5.3 ps (``ring_out_data[20]``)
+     - -2.3 ps (``gm_data[44]``)
+   * - earliest output time (early view)
+     - -4.8 ps (``ring_out_data[20]``)
+     - +3.0 ps (``gm_valid``)
 
 The specification and the reference model go with the views: doc/plan.rst,
 doc/interface.rst and ``model/azb_ref_pkg.sv``.
@@ -548,16 +586,12 @@ doc/interface.rst and ``model/azb_ref_pkg.sv``.
 Open items
 ----------
 
-- Static IR drop on VSS misses the specification's 2% in the sign-off at
-  the views' SRAM power, at issue list 0 (table under "Power"), and meets
-  it with the specification's SRAM power. The sign-off cannot charge an
-  SRAM less than its view states. An issue list is 8.36 um wide, so one M9
-  strap of each net carries its whole current.
-- Only the bump alignment in ``signoff/azb.toml`` and R0 are covered. Other
-  alignments and orientations need their own IR run.
+- Only the bump alignment in ``signoff/azb.toml`` and R0 are signed off.
+  At the other alignments tried, issue list 1 drops up to 4.11% on VDD
+  (table under "Power"). Other orientations need their own IR run.
 - Detailed routing stops after 13 passes, because the router's
   stubborn-tile pass needed more than the machine's 47 GB twice. Runs r06,
-  r07, r08 and r10 reached 0 markers within them.
+  r07, r08, r10 and r12 reached 0 markers within them.
 - The deck checks 45 of the die's 221 windows in each run. Six more draws on
   the r07 layout, which differs from r08 only by 64 hold buffers, passed,
   and the seven reached about 97 windows. The others were not checked, nor
@@ -565,6 +599,10 @@ Open items
 - Mutant 16 (issue list 1 write enable stuck at 1) survives. It writes only
   an entry that has just been read and that the next order rewrites before
   reading, so no port shows it.
+- Mutant 30 (bit 8 of a partial sum of lane 1's QP quotient stuck at 0) is
+  equivalent by arithmetic (doc/design_review.rst, "Surviving mutants"),
+  but the check's equivalence proof does not finish in its time, so it
+  counts as a survivor.
 - A dropped region is recognised only while the order being served is fewer
   than 128 regions behind the stream. Past 256 dropped regions an order can
   be served with a later region's records. This needs 256 regions started
@@ -577,7 +615,3 @@ Open items
   its odd partner.
 - The SPEF of the views is a single RC corner, while the sign-off times
   setup with maximum RC and hold with minimum RC.
-- The Liberty views give the longest clock-to-output path for hold too, so
-  the earliest output times are up to 107 ps late (``make check-views``
-  fails on nine output groups at each corner). Hold at the receivers of the
-  block's outputs must be taken from the chip's flat timing.

@@ -452,6 +452,14 @@ power check (53.3 mW in run r04, half of it in the SRAMs).
 The M8 straps are drawn by the script after pdngen. pdngen refuses M8
 straps over rails (PDN-0179), because M8 runs parallel to them.
 
+The M8 strap over each SRAM supply pin reaches across the halo on both
+sides, to 0.1 um short of the rows' rail straps and not past the core.
+Where an M9 strap of the pin's net lies over that part of the halo, the
+strap meets it through two rows of single V8 cuts at the stacks' 0.114 um
+pitch. This gives a pin a way to M9 beside the macro as well as through
+its stack under the M9 strap above it. Nothing of it lies on M1 to M7, so
+the signal tracks are those of run r10.
+
 The 2% limit is checked from the chip's bumps, which are given to the
 sign-off as feed points on the M9 straps under each bump pad
 (``signoff/azb.toml``). The block carries the whole drop from the bumps to
@@ -461,44 +469,72 @@ Where the drop goes
 ^^^^^^^^^^^^^^^^^^^
 
 The worst drop is at the issue lists, and the SRAMs' current sets it. The
-sign-off charges each SRAM the power of its view, about 3.2 mW at 889 ps,
-which is twice to four times the specified 1.5 and 0.8 mW. An issue list is
-8.36 um wide, so one M9 strap of each net crosses it, and every supply pin
-joins that strap through one two-cut stack (46 ohm a cut from V4 to V8).
-The current of run r09 at issue list 1 shows the result:
+sign-off charges each SRAM the power of its view, about 3.2 mW (4.5 mA) at
+889 ps, which is two to four times the specified 1.5 and 0.8 mW. An issue
+list is 8.36 um wide, so one or two M9 straps of each net cross it, and
+every supply pin joins them through one stack of two cuts a level, 23 ohm
+from V4 to V8. The split below is made by ``scripts/ir_split.py`` from the
+sign-off IR folders: the node is the SRAM's terminal, the stack figure is
+the largest stack current times 23 ohm, and the cells around are those
+within 3 um outside the halo.
 
-* the list's VDD strap carries the whole 4.5 mA south off the macro, most
-  of it picked up in the southern 15 um, since the stacks (23 ohm each)
-  are stiff against the strap (0.2 ohm a um);
-* the SRAM's node sits 14.2 mV below the rows at its south edge, and those
-  rows sit 8.7 mV below the bumps, at the old alignment;
-* the best standard cell in the same rows drops 1 mV.
+.. list-table::
+   :header-rows: 1
 
-At issue list 0 the VSS bump lies beside the list, and the cells in the
-channel next to it drop 0.1 mV, but the SRAM node drops 18.1 mV. Its one
-VSS strap is not under the bump pad, so its current runs south off the
-macro and back north through the rows.
+   * - SRAM and net, run
+     - node
+     - largest stack
+     - node to best cell around
+     - best cell around
+   * - issue list 0, VSS, r10
+     - 18.5 mV
+     - 308 uA, 7.1 mV
+     - 18.5 mV
+     - 0.0 mV
+   * - issue list 0, VSS, r10 layout with halo cuts (r11)
+     - 4.5 mV
+     - 115 uA, 2.7 mV
+     - 4.5 mV
+     - 0.0 mV
+   * - issue list 1, VSS, r10
+     - 15.2 mV
+     - 135 uA, 3.1 mV
+     - 9.2 mV
+     - 6.0 mV
+   * - issue list 1, VSS, r10 layout with halo cuts (r11)
+     - 12.8 mV
+     - 119 uA, 2.8 mV
+     - 9.1 mV
+     - 3.7 mV
+   * - issue list 0, VDD, r10 and r11
+     - 11.5 mV
+     - 137 uA, 3.2 mV
+     - 11.5 mV
+     - 0.0 mV
 
-Three changes were tried against this on the r08 placement (run r09), and
-none reached 2% at the views' power:
+Before the change, issue list 0's only VSS strap was not under the bump pad
+beside it, so the list's whole current ran along that strap, 0.2 ohm a um,
+south off the macro and back north through the rows, and the stacks at the
+south end carried most of it. The M9 strap under the pad reaches 0.87 um
+into the list's western halo, so the halo cuts now take 5.0 mA straight
+from the list's pins to the bump, and the node falls by 14 mV. Issue list 1
+gains less. Only 0.1 um of an M9 strap lies in its halo, and its current
+still crosses 25 um of the grid to the nearest VSS bump, so it is now the
+worst node, 12.8 mV (1.83%). The worst standard cell drops 11.9 mV on VDD
+(a clock buffer of lane 3) and 9.5 mV on VSS. The release run r12 reads
+the same 1.71% and 1.83%.
 
-* M8 laid under each M9 strap over the SRAMs, to double the metal that runs
-  north and south there. The solver's current file shows no current along
-  those shapes, which run across M8's own direction, and the drop did not
-  move (3.28% and 2.62%).
-* Stacks of four cuts at the SRAM pins in place of two, the widest that
-  the M5 and M7 width limits allow. VDD fell from 3.27% to 2.98%, and VSS
-  rose to 2.92% at issue list 1.
-* Other bump alignments (below).
+Two earlier changes left these paths as they were (run r09): M8 under each
+M9 strap over the SRAMs, which runs across M8's direction and carried no
+current in the solver, and stacks of four cuts in place of two, which
+moved the drop by 0.3 points either way.
 
-M5 or M7 straps over the SRAMs would give the pins more stacks and more
-metal running north and south, but the specification keeps M1 to M7 for
-signals. A macro grid with its own M9 pattern over the lists would need
-the core straps cut there, and the outline is frozen, so the lists cannot
-move under a bump. With the specified SRAM power the same layout drops
-1.57% on VDD and 1.25% on VSS (``scripts/ir_sram_share.py``, run r09), so
-the grid meets the specification, and the miss stands in the pending list
-with a ``tool:`` reason.
+Stacks in every M9 column over the SRAMs, so that each pin has a stack
+under the other net's straps too, took the worst VSS node down by a further
+1.1 mV (1.68%, run r11). They were left out, because they add landing pads
+on M5 to M7 over the SRAMs and so change the routing, whose setup margin is
+7.9 ps. ``SRAM_CROSS_STACKS`` turns them on. With the specified SRAM power
+the drop is lower still (``make check-ir-share``).
 
 Bump alignment
 ^^^^^^^^^^^^^^
@@ -508,31 +544,45 @@ the eight copies of the block cannot all sit at one alignment unless the
 chip places them so. We require it: every copy is placed with its origin
 at the same offset from the bump grid, which the chip can meet by stepping
 the copies in multiples of 50 um. The offset is the one with the lowest
-drop on the worse rail among the four tried (run r09, r08 routed database,
+drop on the worse rail among the four tried (runs r09 and r11, r10 layout,
 SRAMs at their views' power):
 
 .. list-table::
    :header-rows: 1
 
    * - VDD bump, VSS bump (um of the die)
-     - VDD drop
-     - VSS drop
+     - r10 grid, VDD
+     - r10 grid, VSS
+     - halo cuts, VDD
+     - halo cuts, VSS
    * - (55, 10), (30, 35), as signed off
      - 1.71%
      - 2.65%
-   * - (25, 25), (50, 50), before
+     - 1.71%
+     - 1.83%
+   * - (25, 25), (50, 50)
      - 3.27%
      - 2.58%
+     - 3.27%
+     - 1.91%
    * - (30, 35), (55, 10)
      - 3.43%
      - 2.45%
+     - 3.43%
+     - 1.77%
    * - (10, 10), (35, 35)
      - 4.11%
      - 1.79%
+     - 4.11%
+     - 1.71%
 
-At the chosen offset a VDD bump lands on issue list 1's VDD strap, and the
-VSS bump at (130, 85) lies west of issue list 0. A copy placed at another
-offset would drop up to 4.11% (the worst tried).
+The halo cuts bring VSS within 2% at every offset tried, but not VDD. At
+every offset but the chosen one, issue list 1 drops 3.3% to 4.1% on VDD.
+Its VDD strap is the only one of its net over or beside it, since the next
+lies 0.05 um outside its halo, so its current reaches a bump only along
+that strap, and only the chosen offset puts a VDD bump on it. The placement
+rule therefore stays. A copy placed at another offset would drop up to
+4.11% (the worst tried).
 
 Clock
 ~~~~~

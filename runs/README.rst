@@ -119,3 +119,23 @@ typical only.
      - 0 router markers, 0 deck markers beyond stock rules
      - 8,212 (cells, sign-off)
      - r10-release.rst
+   * - r11
+     - 1c759bd, 07ede88
+     - grid and IR probes on the r10 layout, early Liberty views from the r10 views, trial ECO and partial sign-off on the r10 routed database with the new grid
+     - +7.9
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 router markers, 0 deck markers beyond stock rules
+     - n/a
+     - r11-grid-views.rst
+   * - r12
+     - 07ede88
+     - clean rebuild to GDS and views, full sign-off, release 1.1
+     - +7.9
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 router markers, 0 deck markers beyond stock rules
+     - 8,212 (cells, sign-off)
+     - r12-release.rst

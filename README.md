@@ -16,56 +16,50 @@ The block is one flat ASAP7 hard macro, top module `azb_top`, at 1.125 GHz
 (889 ps) at SS 0.63 V 100 C, with about 50,000 placed cells and six SRAMs,
 placed eight times on the chip as it is.
 
-![final layout](runs/r10-final.png)
+![final layout](runs/r12-final.png)
 
-Final layout of run r10, the release run: lanes 0 to 3 from red (south) to
+Final layout of run r12, the release run: lanes 0 to 3 from red (south) to
 blue, the scoreboard green, sequencer and settings purple, the ring node
 brown, the decision buffers and issue lists dark grey and fill light grey.
 
-**Status: release 1.0, not signed off.** The release run (r10) is
-`make signoff` from a fresh clone of commit 26bfe26 with an empty build
-folder, moved to 871ff3c before its sign-off step (a renewed power record
-and a pending row; no flow, constraint, RTL or check file differs). Its sign-off verdict is `SIGNOFF OPEN`: every check passes except
-the static IR drop on VSS, 2.65% against 2% at issue list 0's SRAM. The
-sign-off charges each SRAM its view's own power, about 3.2 mW, and cannot
-charge less, while the specification gives 1.5 and 0.8 mW for IR analysis.
-With the specified SRAM power the same layout drops 1.57% on VDD and 1.25%
-on VSS (`make check-ir-share`, an estimate). The row stands in
-`signoff/pending` with a `tool:` reason. `signoff run --release` reports
-`SIGNOFF FAIL` on the same item, since a release allows nothing open. The
-own view check fails on the Liberty views' earliest output times (see Open
-items). The RTL and the outline are frozen from commit 6494ebf
-(doc/plan.rst, "RTL freeze"). The block has one level, so there is no flat
-timing across a hierarchy to run here. The chip times its eight copies flat.
+**Status: release 1.1, signed off.** The release run (r12) is
+`make signoff` from a fresh clone of commit 07ede88, the release commit,
+with an empty build folder and the pinned 12 threads. Its sign-off verdict
+is `SIGNOFF PASS` (28 checks pass, six are not applicable), every own check
+passes and every bad input fails as expected, so `make signoff` exits 0.
+`signoff run signoff/azb.toml --release` on the same build gives
+`SIGNOFF PASS` too, and `signoff/pending` is empty. The RTL and the
+outline are frozen from commit 6494ebf (doc/plan.rst, "RTL freeze"). The block has one level, so there is no flat timing across a
+hierarchy to run here. The chip times its eight copies flat.
 
 ## Targets and results
 
 Figures on the SRAMs rest on their typical-only views and are estimates.
-The figures below come from run r10 at commit 26bfe26 unless the run column
+The figures below come from run r12 at commit 07ede88 unless the run column
 says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 889 ps, slack >= 0 | +7.9 ps, TNS 0, extracted | r10 |
-| hold at SS, TT and FF | slack >= 0 | +20.7, +13.1, +7.9 ps | r10 |
-| ring clock | 4.0 ns, asynchronous | met, bounded crossings pass | r10 |
-| modes | `func`, `shift` at 200 MHz | both timed at SS, TT and FF; shift setup +608.7 ps | r10 |
-| port skew | port registers within 44.45 ps of the mean | 24.2 ps at SS, 18.4 ps at FF | r10 |
-| throughput | 1 block per lane per cycle | 1.0 (`bench_lane_blocks_per_cycle`) | r10, bench `workload` |
-| verdict latency | equal for every TU size, at most 12 cycles | 8 cycles for every size | r10, bench `workload` |
-| placed cells | about 50,000 | 50,310 after placement, 58,034 with taps, tree and repair buffers | r01, r10 |
-| insertion delay | at most 350 ps to every flop and SRAM clock pin | 247.1 to 299.1 ps at SS, 161.1 to 197.7 ps at FF | r10 (`check-clock`) |
-| skew | at most 80 ps | 52.0 ps at SS, 36.6 ps at FF | r10 (`check-clock`) |
-| flop fanout | at most 24 | 15 | r10 (`check-fanout`) |
-| SLVT share | at most 35% of cells | 3.7% (2,155 of 58,034) | r10 (`check-vt`) |
-| outline | about 1.3:1 at 53%, frozen | die 163.296 x 125.280 um (20,457.7 um2), core 158.976 x 120.960 um, 1.31:1, 53.0%; 61.5% after routing | r01, r10 |
-| pin edges | residual west, gate mask east, link and ring north | as specified | CI (`check_floorplan.tcl` on the placed database, which is r10's) |
-| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M8 over every rail and SRAM supply pin, M9 over the core | r10 |
-| IR drop | at most 2% static per rail, SRAMs at 1.5 and 0.8 mW | sign-off, SRAMs at their views' 3.19 and 3.16 mW: VDD 1.71%, VSS 2.65% at issue list 0's SRAM (open); with the specified SRAM power 1.57% and 1.25%, an estimate; 4.11% at the worst bump alignment tried (r09) | r10, r09 |
-| power | | 45.8 mW on the workload, an estimate | r10 |
-| DRC, LVS | no marker | 0 router markers, 0 deck markers beyond stock rules, LVS pass | r10 |
-| mutants, coverage | sign-off bars | 28 of 30 and 20 of 20 caught (survivors 16 and 30), 100% lines and branches | r10 |
-| hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | built by `make views`; `check-views` passes on the abstract and on input setup and hold and latest output times within 10 ps, and fails on the earliest output times of nine output groups (up to 107 ps, open) | r10 |
+| core clock at SS, setup | 889 ps, slack >= 0 | +7.9 ps, TNS 0, extracted | r12 |
+| hold at SS, TT and FF | slack >= 0 | +21.7, +13.1, +7.9 ps | r12 |
+| ring clock | 4.0 ns, asynchronous | met, bounded crossings pass | r12 |
+| modes | `func`, `shift` at 200 MHz | both timed at SS, TT and FF; shift setup +608.6 ps | r12 |
+| port skew | port registers within 44.45 ps of the mean | 24.2 ps at SS, 18.4 ps at FF | r12 |
+| throughput | 1 block per lane per cycle | 1.0 (`bench_lane_blocks_per_cycle`) | r12, bench `workload` |
+| verdict latency | equal for every TU size, at most 12 cycles | 8 cycles for every size | r12, bench `workload` |
+| placed cells | about 50,000 | 50,310 after placement, 58,034 with taps, tree and repair buffers | r01, r12 |
+| insertion delay | at most 350 ps to every flop and SRAM clock pin | 247.1 to 299.1 ps at SS, 161.1 to 197.8 ps at FF | r12 (`check-clock`) |
+| skew | at most 80 ps | 52.0 ps at SS, 36.6 ps at FF | r12 (`check-clock`) |
+| flop fanout | at most 24 | 15 | r12 (`check-fanout`) |
+| SLVT share | at most 35% of cells | 3.7% (2,155 of 58,034) | r12 (`check-vt`) |
+| outline | about 1.3:1 at 53%, frozen | die 163.296 x 125.280 um (20,457.7 um2), core 158.976 x 120.960 um, 1.31:1, 53.0%; 61.5% after routing | r01, r12 |
+| pin edges | residual west, gate mask east, link and ring north | as specified | CI (`check_floorplan.tcl` on the placed database, which is r12's) |
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M8 over every rail and SRAM supply pin, M9 over the core | r12 |
+| IR drop | at most 2% static per rail, SRAMs at 1.5 and 0.8 mW | sign-off, SRAMs at their views' 3.19 and 3.16 mW: VDD 1.71%, VSS 1.83% (issue list 1's SRAM); with the specified SRAM power 1.57% and 1.25%, an estimate; 4.11% on VDD at the worst bump alignment tried (r11) | r12, r11 |
+| power | | 45.8 mW on the workload, an estimate | r12 |
+| DRC, LVS | no marker | 0 router markers, 0 deck markers beyond stock rules, LVS pass | r12 |
+| mutants, coverage | sign-off bars | 28 of 30 and 20 of 20 caught (survivors 16 and 30), 100% lines and branches | r12 |
+| hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | built by `make views`, with an early Liberty view for hold at each corner; `check-views` passes: the abstract against the GDS, input setup and hold and the latest and earliest output times within 10 ps (largest 9.1 ps) | r12 |
 
 ## Build and test
 
@@ -77,13 +71,14 @@ the chip machine, and the ASAP7 platform of OpenROAD-flow-scripts in
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, then the flow through detailed placement, `scripts/check_floorplan.tcl`, `signoff run --early` on the placed database and `make check-bad-inputs` |
-| `make synth floorplan scan place cts route eco final views` | the flow stage by stage, each with its database under `build/azb/STAGE/`; `views` writes the hand-off LEF, Liberty at SS and FF, netlist, SPEF and SDC to `build/azb/views/` |
+| `make synth floorplan scan place cts route eco final views` | the flow stage by stage, each with its database under `build/azb/STAGE/`; `views` writes the hand-off LEF, late and early Liberty at SS and FF, netlist, SPEF and SDC to `build/azb/views/` |
 | `make signoff` | the full rebuild to GDS and views, `signoff run signoff/azb.toml`, and the project's own checks |
 | `make check-clock check-vt check-fanout` | insertion delay and skew, SLVT share, flop fanout on the final database |
 | `make model` | the two Murphi models of the region handoff (outside CI) |
 | `make check-xsim`, `make check-scan` | four-state reset simulation, scan shift simulation through every chain |
-| `make check-views` | the hand-off views held to each other: the abstract LEF against the GDS, each Liberty view against the routed netlist and SPEF under the `func` SDC, at SS and FF |
+| `make check-views` | the hand-off views held to each other: the abstract LEF against the GDS, each pair of late and early Liberty views against the routed netlist and SPEF under the `func` SDC, at SS and FF |
 | `make check-ir-share` | the static drop with the specified SRAM power (1.5 and 0.8 mW), by superposition from the sign-off run and two more power and IR runs (`signoff/ir_share/`) |
+| `make grid-probe PROBE_IN=A.odb PROBE_OUT=B.odb` | the grid of the current settings drawn on another database in place of its own, for IR runs before a rebuild; `scripts/ir_split.py` splits the drop of such a run at an SRAM or cell |
 | `make check-bad-inputs`, `make check-bad-clock`, `make check-bad-views`, `make check-bad-ir-share` | each own check on an input broken on purpose (`tests/cases/bad_inputs`), which must fail with the line that names the fault; the first runs in CI on the placed database, the others with `make signoff` on the final one |
 
 A stage is redone when the content of its inputs or its settings changes.
@@ -100,36 +95,29 @@ A stage is redone when the content of its inputs or its settings changes.
 
 ## Open items
 
-- Static IR drop on VSS (`signoff/pending`, `tool:` row): 2.65% at issue
-  list 0's SRAM with the SRAMs at their views' power, 1.25% with the
-  specified power (estimate). An issue list is 8.36 um wide, so one M9 strap
-  of each net carries its whole current, and its VSS strap runs south off
-  the macro before it meets a bump. Five grids and four bump alignments were
-  tried (runs r05, r09). The feed points assume that every copy sits on the
-  chip's bump grid at the alignment in `signoff/azb.toml`, a placement rule
-  in doc/integration.rst. At the worst alignment tried VDD drops 4.11%.
-- The Liberty views hold the longest clock-to-output path in every arc, for
-  hold too, so the earliest output times of nine output groups read up to
-  107 ps late at SS and 68 ps at FF (`make check-views` fails on them; own
-  row in `signoff/pending`). The chip must take hold at the receivers of
-  those outputs from its flat timing with the netlist and SPEF.
+- Only the bump alignment in `signoff/azb.toml` is signed off, and every
+  copy must sit at it (doc/integration.rst, "Power"). At the other
+  alignments tried, issue list 1 drops 3.3% to 4.1% on VDD, since its one
+  VDD strap carries its whole current and only this alignment puts a VDD
+  bump on it (run r11).
 - Detailed routing stops after 13 passes, because the router's stubborn-tile
-  pass needed more than the machine's 47 GB twice. Runs r06, r07, r08 and r10
-  reached 0 markers within them, so the cap was not raised.
+  pass needed more than the machine's 47 GB twice. Runs r06, r07, r08, r10
+  and r12 reached 0 markers within them, so the cap was not raised.
 - The deck runs on 45 of the die's 221 windows. Six more draws on the r07
-  layout, which differs from r08 and r10 (the same layout) only by 64 hold
-  buffers, passed too, and together the seven reached about 97 windows. The
+  layout passed too, and together the seven reached about 97 windows. The
   others were not checked.
 - Mutant 16 (issue list 1 write enable stuck at 1) survives the bench
   phases aimed at it (lists filled to 256, forced closes, a core reset
   mid-order, back-to-back orders on both lists). It writes only an entry
   that has just been read and that the next order rewrites before reading,
-  so no port shows it (doc/design_review.rst, "Surviving mutant"). The
+  so no port shows it (doc/design_review.rst, "Surviving mutants"). The
   argument rests on the SRAM model returning the old word in a write cycle.
-- Mutant 30 (a QP quotient bit in lane 1 stuck at 0) was proved
-  equivalent in earlier runs, just inside its proof's time limit. In the
-  release run, on a loaded machine, the proof ran out of time and the
-  mutant counts as a survivor (28 of 30 caught, against a bar of 85%).
+- Mutant 30 (bit 8 of a partial sum of lane 1's QP quotient stuck at 0) is
+  equivalent by arithmetic: bit 8 is never 1 for QP mod 6 from 0 to 4, and
+  for QP mod 6 = 5 clearing it never borrows into the bits that the
+  quotient keeps (doc/design_review.rst, "Surviving mutants"). The check's
+  equivalence proof does not finish in its time, also on an unloaded
+  machine, so it counts as a survivor.
 - A dropped region is recognised only while the order being served is fewer
   than 128 regions behind the stream. Past 256 dropped regions an order can
   be served with a later region's records. This needs 256 regions started
@@ -139,3 +127,5 @@ A stage is redone when the content of its inputs or its settings changes.
 - The verdict latency is counted to the decision buffer's write stage (the
   pack register), which every block reaches 8 cycles after the pins. An even
   4x4 block's verdict is written to the SRAM with its odd partner.
+- Hold inside the block at FF has 7.9 ps of margin, the ECO's target. The
+  chip's flat timing of the copies must confirm it.
