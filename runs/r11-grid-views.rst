@@ -11,9 +11,11 @@ run record before the release run (r12).
 Grid probes
 -----------
 
-``make grid-probe`` (``scripts/grid_probe.tcl``) replaced the supply wiring
-of the r10 final database by the grid of commit 1c759bd and left the signal
-wiring as it was. ``signoff run --only power,ir`` then ran on each probe in
+A script with the steps of ``scripts/grid_probe.tcl`` (``make grid-probe``)
+replaced the supply wiring of the r10 final database by the grid of
+``flow/power_grid.tcl`` as committed in 1c759bd, and left the signal wiring
+as it was. In the probes the cross stacks were chosen by an environment
+variable, which ``SRAM_CROSS_STACKS`` replaced before the commit. ``signoff run --only power,ir`` then ran on each probe in
 a folder of its own. The cause found in r09 was that each issue list has
 one M9 strap of each net, and that issue list 0's VSS strap is not under
 the bump pad beside it, so its whole current ran along the strap and off
@@ -122,8 +124,8 @@ differs by 42.94 ps``.
 Trial ECO
 ---------
 
-The r10 routed database took the new grid by ``make grid-probe``, and its
-SPEF was extracted again. The routed timing read the same (setup +7.72 ps,
+The r10 routed database took the new grid by ``scripts/grid_probe.tcl``,
+and its SPEF was extracted again. The routed timing read the same (setup +7.72 ps,
 hold +1.46 ps), but the total capacitance of 1,116 nets changed, since the
 longer M8 straps lie over their wires in the halos. The ECO then found 62
 hold endpoints where r10 found 61, and inserted 65 hold buffers for 64.
