@@ -147,6 +147,23 @@ $(VIEWS_DIR)/azb_top.lef: $(BUILD)/views/inputs.sha256
 grid-probe:
 	$(OPENROAD) scripts/grid_probe.tcl
 
+# IR SWEEP
+# Static drop at bump alignments over the whole bump period, one sign-off
+# run each, outside CI. It takes about an hour at six runs side by side.
+# make ir-sweep [SWEEP_DB=FILE.odb SWEEP_SYNTH=FILE.v SWEEP_GDS=FILE.gds]
+SWEEP_DB ?= $(FINAL_DB)
+SWEEP_SYNTH ?= $(BUILD)/synth/azb_synth.v
+SWEEP_GDS ?= $(FINAL_GDS)
+SWEEP_OUT ?= $(BUILD)/ir_sweep
+SWEEP_JOBS ?= 6
+.PHONY: ir-sweep power-split
+ir-sweep:
+	scripts/ir_sweep.py --odb $(SWEEP_DB) --synth $(SWEEP_SYNTH) --gds $(SWEEP_GDS) --out $(SWEEP_OUT) --jobs $(SWEEP_JOBS) --threads 2
+
+# workload power by group, kind and Vt class, from the sign-off's power folder
+power-split:
+	scripts/power_split.py build/signoff/azb/power
+
 # SIGN-OFF
 # The whole build to the views, the sign-off command, and the project's own
 # checks, which run even when sign-off fails. The sub-make sits in a variable
@@ -170,7 +187,7 @@ early: $(PLACE_DB)
 # The flow runs through global placement, where the chains are stitched, and
 # on through legalization, so that the checks see every cell on a site. The
 # own checks then run once more on broken copies, and must fail.
-ci-flow: check-floorplan early check-bad-inputs
+ci-flow: check-floorplan early check-bad-inputs check-bad-ir-sweep
 
 ci:
 	signoff run signoff/azb.toml --only lock,design,bench,coverage,mutants

@@ -175,60 +175,46 @@ the macro, and the chip's drop ahead of the bumps is its own.
 Placement rule for all eight copies:
 
 - Each copy is placed in R0 so that, in the macro's own frame, chip VDD bump
-  centres fall at (55 + 50i, 10 + 50j) um and VSS bump centres at
-  (30 + 50i, 35 + 50j) um. This puts nine whole VDD pads and six whole VSS
-  pads on the die, each over two or three M9 straps of its net, and a VDD
-  pad over issue list 1.
-- This fixes every copy's origin to one phase of the bump grid. The origins
-  of any two copies differ by a multiple of 50 um in x and in y, so copies
-  in a row are at least 200 um apart and copies in a column at least
-  150 um.
-- A copy at any other alignment is outside the sign-off. The worst
-  alignment tried is in the table below.
+  centres fall at x = 55, 105 and 155 um, and VSS bump centres 25 um further
+  in x and y, as the checkerboard gives. The y phase of the bump grid is
+  free.
+- This fixes every copy's x origin to one phase of the bump grid. Copies in
+  a row step by a multiple of 50 um, so they are at least 200 um apart.
+  Copies in a column may stand at any pitch, abutted too.
+- A copy at another x phase is outside the sign-off, and drops up to 4.55%
+  on VDD.
 
 The sign-off charges each SRAM the power of its view, about 3.2 mW at
 889 ps, which is more than the specification's 1.5 mW per decision buffer
-and 0.8 mW per issue list. The alignment was chosen in run r09 as the one
-with the lowest drop on the worse rail. Since run r11 the M8 strap over
-each SRAM supply pin reaches across the halo and meets the M9 straps of its
-net there (doc/plan.rst, "Power grid"), which brought VSS within 2% at
-every alignment tried.
+and 0.8 mW per issue list. ``[power]`` feeds at the worst alignment that
+the rule allows of those swept, VDD bumps at y = 20, 70 and 120 um.
 
-Static IR drop by bump alignment (VDD bump, VSS bump in um of the macro
-frame, SRAMs at their views' power, estimates):
+Static IR drop over the bump period (run r13, on the r12 layout, SRAMs at
+their views' power, estimates; ``make ir-sweep``, 51 alignments):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 30
+   :widths: 40 30 30
 
-   * - alignment
-     - VDD
-     - VSS
-     - run
-   * - (55, 10), (30, 35), signed off
-     - 1.71%
-     - 1.83%
-     - r11 (r10 layout), r12
-   * - (25, 25), (50, 50)
-     - 3.27%
-     - 1.91%
-     - r11 (r10 layout)
-   * - (30, 35), (55, 10)
-     - 3.43%
-     - 1.77%
-     - r11 (r10 layout)
-   * - (10, 10), (35, 35), the worst tried
-     - 4.11%
-     - 1.71%
-     - r11 (r10 layout)
+   * - VDD bump x phase
+     - VDD, over y phases 0 to 40 um
+     - VSS, over the same
+   * - 5 um, the rule
+     - 1.65% to 1.87%
+     - 1.77% to 1.89%
+   * - 0 and 2.5 um
+     - 1.43% to 1.93%
+     - 1.92% to 2.09%
+   * - 10 to 40 um
+     - 2.68% to 4.55%
+     - 1.46% to 2.30%
 
-At the signed-off alignment the worst VDD point is a clock buffer of lane 3
-and the worst VSS point is issue list 1's SRAM. At every other alignment
-tried, issue list 1 misses 2% on VDD, because its one VDD strap carries its
-whole current to a bump that no longer lies on it. ``make check-ir-share``
-gives the drop with the specification's SRAM power, by superposition from
-two more IR runs on the same database. The figures of the release run are
-in the README.
+The worst point of both rails is issue list 1's SRAM, in the north-east
+corner: at most x phases no whole VDD pad lies near it, and the cells around
+it drop 16 mV on VDD at the worst alignment before the list's own share.
+``make check-ir-share`` gives the drop with the specification's SRAM power,
+by superposition from two more IR runs on the same database: 1.77% on VDD
+and 1.35% on VSS at the sign-off alignment (run r13).
 
 Clocks
 ------

@@ -541,48 +541,59 @@ Bump alignment
 
 The chip's bumps form a checkerboard, each net on a 50 um square grid, and
 the eight copies of the block cannot all sit at one alignment unless the
-chip places them so. We require it: every copy is placed with its origin
-at the same offset from the bump grid, which the chip can meet by stepping
-the copies in multiples of 50 um. The offset is the one with the lowest
-drop on the worse rail among the four tried (runs r09 and r11, r10 layout,
-SRAMs at their views' power):
+chip places them so. Run r13 swept the static drop of the r12 layout over
+the whole period (``make ir-sweep``: 25 alignments 10 um apart, eight more
+2.5 um around the worst of each rail, and ten at x phases of 2.5 and 5 um;
+SRAMs at their views' power). VDD follows the x phase of the bumps:
 
 .. list-table::
    :header-rows: 1
 
-   * - VDD bump, VSS bump (um of the die)
-     - r10 grid, VDD
-     - r10 grid, VSS
-     - halo cuts, VDD
-     - halo cuts, VSS
-   * - (55, 10), (30, 35), as signed off
-     - 1.71%
-     - 2.65%
-     - 1.71%
-     - 1.83%
-   * - (25, 25), (50, 50)
-     - 3.27%
-     - 2.58%
-     - 3.27%
-     - 1.91%
-   * - (30, 35), (55, 10)
-     - 3.43%
-     - 2.45%
-     - 3.43%
-     - 1.77%
-   * - (10, 10), (35, 35)
-     - 4.11%
-     - 1.79%
-     - 4.11%
-     - 1.71%
+   * - VDD bump x phase (um of the die)
+     - VDD, over y phases 0 to 40 um
+     - VSS, over the same
+   * - 0
+     - 1.43% to 1.86%
+     - 1.92% to 2.06%
+   * - 2.5
+     - 1.44% to 1.93%
+     - 1.94% to 2.09%
+   * - 5, as signed off
+     - 1.65% to 1.87%
+     - 1.77% to 1.89%
+   * - 10
+     - 4.11% to 4.47% (4.55% at 12.5)
+     - 1.63% to 1.84%
+   * - 20
+     - 3.42% to 3.56%
+     - 1.46% to 1.70%
+   * - 30
+     - 3.25% to 3.58%
+     - 1.69% to 1.91%
+   * - 40
+     - 2.68% to 2.92%
+     - 2.17% to 2.29% (2.30% at y 47.5)
 
-The halo cuts bring VSS within 2% at every offset tried, but not VDD. At
-every offset but the chosen one, issue list 1 drops 3.3% to 4.1% on VDD.
-Its VDD strap is the only one of its net over or beside it, since the next
-lies 0.05 um outside its halo, so its current reaches a bump only along
-that strap, and only the chosen offset puts a VDD bump on it. The placement
-rule therefore stays. A copy placed at another offset would drop up to
-4.11% (the worst tried).
+Issue list 1 sits in the north-east corner and is the worst node of both
+rails. A whole 16 um VDD pad lies over its only VDD strap for x phases from
+48.7 to 5.3 um, and past 5.3 um the eastern column of VDD pads falls off
+the die, so the list's current and the corner's reach a pad 40 to 45 um to
+the west. At the worst VDD alignment the cells around the list drop 16 mV
+before the list adds its own 16 mV. That part is set by the grid's sheet
+resistance, and the deck leaves no room on M8 or M9 to lower it: an M9
+strap is at most 2 um wide and needs 1 um to its neighbours, and M8 covers
+0.224 um of every 0.27 um rail pitch.
+
+Three grid changes were judged on the r12 database (run r13): issue list
+1's VDD pin straps run on to a second VDD strap in the rows
+(``SRAM_MIN_STRAPS``), that with stacks under every M9 strap over the SRAMs
+(``SRAM_CROSS_STACKS``), and an M9 VDD strap in the east die margin joined
+to the list (``EDGE_STRAP``). Each took 0.5 to 0.8 points off the worst VDD
+drop and left it at 3.8% to 4.0%, so none was taken. Every copy is
+therefore placed with its VDD bumps at x = 55, 105 and 155 um, where both
+rails hold 2% at every y phase swept, and the y phase is free. Meeting 2%
+at every x phase needs issue list 1 away from the corner, which is a new
+floorplan.
 
 Clock
 ~~~~~

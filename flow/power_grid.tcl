@@ -55,13 +55,80 @@ proc placed_box {inst box} {
 
 # SRAM pin straps reach across the halo on both sides, short of the rows'
 # rail straps and within the core, to meet the M9 straps beside the macro.
-proc sram_strap_reach {inst} {
+# Where that gives a net fewer than SRAM_MIN_STRAPS M9 straps, its pin straps
+# run on into the rows to the nearest strap of the net, and the rail straps
+# there are cut back to leave room.
+proc m9_straps {net_name} {
+    set straps {}
+    foreach port [[[ord::get_db_block] findNet $net_name] getBTerms] {
+        foreach pin [$port getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] eq "M9"} { lappend straps [list [$box xMin] [$box xMax]] }
+            }
+        }
+    }
+    return [lsort -integer -index 0 -unique $straps]
+}
+
+proc sram_strap_reach {inst net_name} {
     set bbox [$inst getBBox]
     set core [[ord::get_db_block] getCoreArea]
     set reach [ord::microns_to_dbu [expr {$::env(MACRO_HALO) - $::env(SRAM_STRAP_GAP)}]]
     set x0 [expr {max([$bbox xMin] - $reach, [$core xMin])}]
     set x1 [expr {min([$bbox xMax] + $reach, [$core xMax])}]
+    set inside 0
+    set west {}
+    set east {}
+    foreach strap [m9_straps $net_name] {
+        lassign $strap s0 s1
+        if {$s1 > $x0 && $s0 < $x1} {
+            incr inside
+        } elseif {$s1 <= $x0} {
+            set west $strap
+        } elseif {$east eq ""} {
+            set east $strap
+        }
+    }
+    if {$inside >= $::env(SRAM_MIN_STRAPS)} { return [list $x0 $x1] }
+    set overlap [ord::microns_to_dbu $::env(SRAM_REACH_OVERLAP)]
+    set limit [ord::microns_to_dbu $::env(SRAM_REACH_MAX)]
+    set west_x [expr {$west eq "" ? "" : [lindex $west 1] - $overlap}]
+    set east_x [expr {$east eq "" ? "" : [lindex $east 0] + $overlap}]
+    if {$west_x ne "" && $x0 - $west_x <= $limit && ($east_x eq "" || $x0 - $west_x <= $east_x - $x1)} {
+        set x0 $west_x
+    } elseif {$east_x ne "" && $east_x - $x1 <= $limit} {
+        set x1 $east_x
+    }
     return [list $x0 $x1]
+}
+
+# the rows' M8 keeps clear of every pin strap that runs past the halo
+proc rail_cut_zones {} {
+    set zones {}
+    set gap [ord::microns_to_dbu $::env(SRAM_STRAP_GAP)]
+    set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set bbox [$inst getBBox]
+        foreach net_name {VDD VSS} {
+            lassign [sram_strap_reach $inst $net_name] x0 x1
+            set y0 [expr {[$bbox yMin] - $halo}]
+            set y1 [expr {[$bbox yMax] + $halo}]
+            if {$x0 < [$bbox xMin] - $halo} { lappend zones [list [expr {$x0 - $gap}] $y0 [expr {[$bbox xMin] - $halo}] $y1] }
+            if {$x1 > [$bbox xMax] + $halo} { lappend zones [list [expr {[$bbox xMax] + $halo}] $y0 [expr {$x1 + $gap}] $y1] }
+        }
+    }
+    return $zones
+}
+
+proc cut_rail {box zones} {
+    lassign $box x0 y0 x1 y1
+    foreach zone $zones {
+        lassign $zone z0 zy0 z1 zy1
+        if {$y1 <= $zy0 || $y0 >= $zy1 || $x1 <= $z0 || $x0 >= $z1} continue
+        if {$x0 < $z0} { set x1 [expr {min($x1, $z0)}] } else { set x0 [expr {max($x0, $z1)}] }
+    }
+    return [list $x0 $y0 $x1 $y1]
 }
 
 proc draw_m8 {wire box width} {
@@ -72,6 +139,8 @@ proc draw_m8 {wire box width} {
 }
 
 set straps 0
+set cut_zones [rail_cut_zones]
+puts "rail straps cut back beside SRAMs: [llength $cut_zones] zones"
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set rails {}
@@ -86,7 +155,7 @@ foreach net_name {VDD VSS} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![[$inst getMaster] isBlock]} continue
-        set reach [sram_strap_reach $inst]
+        set reach [sram_strap_reach $inst $net_name]
         foreach mpin [[$iterm getMTerm] getMPins] {
             foreach box [$mpin getGeometry] {
                 if {[$box getTechLayer] eq $m4} {
@@ -98,6 +167,8 @@ foreach net_name {VDD VSS} {
     }
     set wire [odb::dbSWire_create $net ROUTED]
     foreach rail [lsort -unique $rails] {
+        set rail [cut_rail $rail $cut_zones]
+        if {[lindex $rail 2] <= [lindex $rail 0]} continue
         draw_m8 $wire $rail $::env(M8_RAIL_WIDTH)
         incr straps
     }
@@ -107,6 +178,42 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "M8 straps over rails and SRAM pins: $straps"
+
+# EDGE STRAP
+# With EDGE_STRAP set, an M9 strap of that net runs in the die margin beyond
+# the core's east edge, 1 um from the last core strap, and every M8 strap of
+# the net that ends at the core edge runs on over it with two cuts. It gives
+# the issue list in the north-east corner a second strap of that net without
+# loading the channel beside it. It is off in the flow.
+if {$::env(EDGE_STRAP) ne "0"} {
+    set net [$block findNet $::env(EDGE_STRAP)]
+    set core [$block getCoreArea]
+    set die [$block getDieArea]
+    set last 0
+    foreach net_name {VDD VSS} {
+        foreach strap [m9_straps $net_name] { set last [expr {max($last, [lindex $strap 1])}] }
+    }
+    set edge_x0 [expr {$last + [ord::microns_to_dbu 1.0]}]
+    set edge_x1 [expr {[$die xMax] - [ord::microns_to_dbu $::env(EDGE_STRAP_GAP)]}]
+    set wire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $wire [$tech findLayer M9] $edge_x0 [expr {[$core yMin] - 9}] $edge_x1 [expr {[$core yMax] + 9}] STRIPE
+    set via89 [$tech findVia VIA89]
+    set pitch [ord::microns_to_dbu $::env(STACK_CUT_PITCH)]
+    set centre [expr {($edge_x0 + $edge_x1) / 2}]
+    set extended 0
+    foreach old [$net getSWires] {
+        foreach box [$old getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m8 || [$box xMax] != [$core xMax]} continue
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            odb::dbSBox_create $wire $m8 [$core xMax] [$box yMin] $edge_x1 [$box yMax] STRIPE
+            foreach dx [list [expr {-$pitch / 2}] [expr {$pitch / 2}]] {
+                odb::dbSBox_create $wire $via89 [expr {$centre + $dx}] $y STRIPE
+            }
+            incr extended
+        }
+    }
+    puts "edge strap: [ord::dbu_to_microns $edge_x0] to [ord::dbu_to_microns $edge_x1] um, $extended M8 straps joined"
+}
 
 # SRAM HALO CUTS
 # pdngen joins each SRAM supply pin to M9 only where the pin crosses an M9
@@ -133,12 +240,12 @@ set halo_vias 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set bbox [$inst getBBox]
-    lassign [sram_strap_reach $inst] reach_x0 reach_x1
 
     # stacks and M9 straps of each net over the macro and its halo
     set stacks [dict create]
     set straps9 [dict create]
     foreach net_name {VDD VSS} {
+        lassign [sram_strap_reach $inst $net_name] reach_x0 reach_x1
         dict set stacks $net_name {}
         dict set straps9 $net_name {}
         foreach wire [[$block findNet $net_name] getSWires] {
@@ -182,6 +289,7 @@ foreach inst [$block getInsts] {
     }
 
     foreach net_name {VDD VSS} other {VSS VDD} {
+        lassign [sram_strap_reach $inst $net_name] reach_x0 reach_x1
         set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
 
         # M4 to M8 stacks in the other net's columns

@@ -62,6 +62,13 @@ export STACK_CUT_PITCH  = 0.114
 export STACK_COLUMNS    = 2
 export SRAM_STRAP_GAP   = 0.1
 export SRAM_CROSS_STACKS = 0
+# Grid changes judged by probes in r13 and left off: the second strap for an
+# SRAM in the rows, and a strap in the die margin.
+export SRAM_MIN_STRAPS  = 1
+export SRAM_REACH_OVERLAP = 0.3
+export SRAM_REACH_MAX   = 0.6
+export EDGE_STRAP       = 0
+export EDGE_STRAP_GAP   = 0.5
 
 # SCAN
 export CORE_CHAINS      = 16

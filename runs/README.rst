@@ -139,3 +139,13 @@ typical only.
      - 0 router markers, 0 deck markers beyond stock rules
      - 8,212 (cells, sign-off)
      - r12-release.rst
+   * - r13
+     - this record's commit
+     - IR sweep over the bump period on the r12 database, three grid changes judged by probes on it, no rebuild
+     - +7.9 (r12)
+     - 0 (r12)
+     - +7.9 (FF, r12)
+     - n/a
+     - not run (grid probes only)
+     - n/a
+     - r13-ir-sweep.rst

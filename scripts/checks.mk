@@ -166,3 +166,17 @@ check-bad-ir-share: check-ir-share
 	@rm -rf $(BAD_DIR)/ir_share && mkdir -p $(BAD_DIR)
 	@$(BAD_CASES)/ir_share_low_terminal.py $(BAD_DIR)/ir_share $(IR_BASE) $(IR_SHARE_DIR)/sram64 $(IR_SHARE_DIR)/sram32
 	$(call expect_failure,ir_share,scripts/ir_sram_share.py --net VDD --supply 0.7 --base $(BAD_DIR)/ir_share/base --large $(BAD_DIR)/ir_share/large 1.5 --small $(BAD_DIR)/ir_share/small 0.8,^ir_sram_share: FAIL VDD: worst [0-9.]+ mV)
+
+# IR SWEEP AND POWER SPLIT
+# Sign-off reports written here, without any run: a complete set reads, a
+# missing report or an unread item fails the sweep, and a cell without a
+# threshold-voltage class fails the power split.
+.PHONY: check-bad-ir-sweep
+check-bad-ir-sweep:
+	@rm -rf $(BAD_DIR)/ir_sweep $(BAD_DIR)/power_split && mkdir -p $(BAD_DIR)
+	@for kind in good missing unread; do $(BAD_CASES)/ir_sweep_runs.py $(BAD_DIR)/ir_sweep/$$kind $$kind; done
+	scripts/ir_sweep.py --odb none.odb --out $(BAD_DIR)/ir_sweep/good --table-only
+	$(call expect_failure,ir_sweep_missing,scripts/ir_sweep.py --odb none.odb --out $(BAD_DIR)/ir_sweep/missing --table-only,^ir_sweep: FAIL a010p0_000p0: no ir check)
+	$(call expect_failure,ir_sweep_unread,scripts/ir_sweep.py --odb none.odb --out $(BAD_DIR)/ir_sweep/unread --table-only,^ir_sweep: FAIL a020p0_020p0: unread item drop/VSS)
+	@$(BAD_CASES)/power_split_input.py $(BAD_DIR)/power_split
+	$(call expect_failure,power_split,scripts/power_split.py $(BAD_DIR)/power_split,^power_split: FAIL sum_gate: no threshold-voltage class)

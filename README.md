@@ -29,7 +29,13 @@ is `SIGNOFF PASS` (28 checks pass, six are not applicable), every own check
 passes and every bad input fails as expected, so `make signoff` exits 0.
 `signoff run signoff/azb.toml --release` on the same build gives
 `SIGNOFF PASS` too, and `signoff/pending` is empty. The RTL and the
-outline are frozen from commit 6494ebf (doc/plan.rst, "RTL freeze"). The block has one level, so there is no flat timing across a
+outline are frozen from commit 6494ebf (doc/plan.rst, "RTL freeze").
+Since the release, run r13 swept the static drop over the whole bump period
+on the r12 layout and judged three grid changes. None held 2% at every
+alignment, so none was taken and the layout is r12's. The placement rule is
+narrowed instead (x phase fixed, y phase free), and `[power]` now feeds at
+the worst alignment that the rule allows, where the r13 sweep reads 1.87%
+and 1.89%. The sign-off has not been run again on that configuration. The block has one level, so there is no flat timing across a
 hierarchy to run here. The chip times its eight copies flat.
 
 ## Targets and results
@@ -55,7 +61,7 @@ says otherwise.
 | outline | about 1.3:1 at 53%, frozen | die 163.296 x 125.280 um (20,457.7 um2), core 158.976 x 120.960 um, 1.31:1, 53.0%; 61.5% after routing | r01, r12 |
 | pin edges | residual west, gate mask east, link and ring north | as specified | CI (`check_floorplan.tcl` on the placed database, which is r12's) |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M8 over every rail and SRAM supply pin, M9 over the core | r12 |
-| IR drop | at most 2% static per rail, SRAMs at 1.5 and 0.8 mW | sign-off, SRAMs at their views' 3.19 and 3.16 mW: VDD 1.71%, VSS 1.83% (issue list 1's SRAM); with the specified SRAM power 1.57% and 1.25%, an estimate; 4.11% on VDD at the worst bump alignment tried (r11) | r12, r11 |
+| IR drop | at most 2% static per rail, SRAMs at 1.5 and 0.8 mW | SRAMs at their views' 3.19 and 3.16 mW: VDD 1.71%, VSS 1.83% at r12's sign-off alignment; over every y phase swept at the allowed x phase, VDD 1.65% to 1.87%, VSS 1.77% to 1.89%; with the specified SRAM power 1.77% and 1.35% at the new sign-off alignment; over the whole bump period VDD 1.43% to 4.55% and VSS 1.46% to 2.30% (issue list 1's SRAM), all estimates | r12, r13 |
 | power | | 45.8 mW on the workload, an estimate | r12 |
 | DRC, LVS | no marker | 0 router markers, 0 deck markers beyond stock rules, LVS pass | r12 |
 | mutants, coverage | sign-off bars | 28 of 30 and 20 of 20 caught (survivors 16 and 30), 100% lines and branches | r12 |
@@ -70,7 +76,7 @@ the chip machine, and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, then the flow through detailed placement, `scripts/check_floorplan.tcl`, `signoff run --early` on the placed database and `make check-bad-inputs` |
+| `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, then the flow through detailed placement, `scripts/check_floorplan.tcl`, `signoff run --early` on the placed database, `make check-bad-inputs` and `make check-bad-ir-sweep` |
 | `make synth floorplan scan place cts route eco final views` | the flow stage by stage, each with its database under `build/azb/STAGE/`; `views` writes the hand-off LEF, late and early Liberty at SS and FF, netlist, SPEF and SDC to `build/azb/views/` |
 | `make signoff` | the full rebuild to GDS and views, `signoff run signoff/azb.toml`, and the project's own checks |
 | `make check-clock check-vt check-fanout` | insertion delay and skew, SLVT share, flop fanout on the final database |
@@ -79,6 +85,8 @@ the chip machine, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make check-views` | the hand-off views held to each other: the abstract LEF against the GDS, each pair of late and early Liberty views against the routed netlist and SPEF under the `func` SDC, at SS and FF |
 | `make check-ir-share` | the static drop with the specified SRAM power (1.5 and 0.8 mW), by superposition from the sign-off run and two more power and IR runs (`signoff/ir_share/`) |
 | `make grid-probe PROBE_IN=A.odb PROBE_OUT=B.odb` | the grid of the current settings drawn on another database in place of its own, for IR runs before a rebuild; `scripts/ir_split.py` splits the drop of such a run at an SRAM or cell |
+| `make ir-sweep` | the static drop at bump alignments over the whole 50 um period, one `signoff run --only ir` each with the feed points of `scripts/bump_sources.py`, with a table of both rails and their worst nodes (outside CI, about an hour) |
+| `make power-split` | the workload power of the sign-off's power check by group, kind and Vt class |
 | `make check-bad-inputs`, `make check-bad-clock`, `make check-bad-views`, `make check-bad-ir-share` | each own check on an input broken on purpose (`tests/cases/bad_inputs`), which must fail with the line that names the fault; the first runs in CI on the placed database, the others with `make signoff` on the final one |
 
 A stage is redone when the content of its inputs or its settings changes.
@@ -95,11 +103,18 @@ A stage is redone when the content of its inputs or its settings changes.
 
 ## Open items
 
-- Only the bump alignment in `signoff/azb.toml` is signed off, and every
-  copy must sit at it (doc/integration.rst, "Power"). At the other
-  alignments tried, issue list 1 drops 3.3% to 4.1% on VDD, since its one
-  VDD strap carries its whole current and only this alignment puts a VDD
-  bump on it (run r11).
+- Static drop is within 2% only with the VDD bumps at x = 55, 105 and
+  155 um of the die, and every copy must be placed so (doc/integration.rst,
+  "Power"). The y phase is free, swept at 10 um steps. At other x phases
+  VDD reaches 4.55% and VSS 2.30%, both at issue list 1 in the north-east
+  corner (run r13). Three grid changes on M8 and M9 took the worst VDD drop
+  to 3.8% to 4.0% at best, since the cells around the list already drop
+  16 mV through the grid's sheet, which the deck's M8 and M9 rules leave no
+  room to lower. Meeting 2% at every phase needs a floorplan with the list
+  away from the corner.
+- The sign-off has not been run on the current `[power]` alignment. Its
+  drop there comes from the r13 sweep, which ran `signoff run --only ir`
+  with that configuration on the r12 database.
 - Detailed routing stops after 13 passes, because the router's stubborn-tile
   pass needed more than the machine's 47 GB twice. Runs r06, r07, r08, r10
   and r12 reached 0 markers within them, so the cap was not raised.
