@@ -140,12 +140,12 @@ typical only.
      - 8,212 (cells, sign-off)
      - r12-release.rst
    * - r13
-     - this record's commit
-     - IR sweep over the bump period on the r12 database, three grid changes judged by probes on it, no rebuild
+     - 84515c5
+     - IR sweep over the bump period on the r12 database, three grid changes judged by probes on it, sign-off of the r12 build at the new feed alignment, no rebuild
      - +7.9 (r12)
      - 0 (r12)
      - +7.9 (FF, r12)
-     - n/a
-     - not run (grid probes only)
-     - n/a
+     - 0 (r12)
+     - 0 router markers, 0 deck markers beyond stock rules (r12 build)
+     - 8,212 (r12)
      - r13-ir-sweep.rst

@@ -34,8 +34,10 @@ Since the release, run r13 swept the static drop over the whole bump period
 on the r12 layout and judged three grid changes. None held 2% at every
 alignment, so none was taken and the layout is r12's. The placement rule is
 narrowed instead (x phase fixed, y phase free), and `[power]` now feeds at
-the worst alignment that the rule allows, where the r13 sweep reads 1.87%
-and 1.89%. The sign-off has not been run again on that configuration. The block has one level, so there is no flat timing across a
+the worst alignment that the rule allows. `signoff run signoff/azb.toml`
+with that configuration (commit 84515c5) on the r12 build gives
+`SIGNOFF PASS` (28 checks pass, six are not applicable), with 1.87% on VDD
+and 1.89% on VSS (run r13). The block has one level, so there is no flat timing across a
 hierarchy to run here. The chip times its eight copies flat.
 
 ## Targets and results
@@ -61,7 +63,7 @@ says otherwise.
 | outline | about 1.3:1 at 53%, frozen | die 163.296 x 125.280 um (20,457.7 um2), core 158.976 x 120.960 um, 1.31:1, 53.0%; 61.5% after routing | r01, r12 |
 | pin edges | residual west, gate mask east, link and ring north | as specified | CI (`check_floorplan.tcl` on the placed database, which is r12's) |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M8 over every rail and SRAM supply pin, M9 over the core | r12 |
-| IR drop | at most 2% static per rail, SRAMs at 1.5 and 0.8 mW | SRAMs at their views' 3.19 and 3.16 mW: VDD 1.71%, VSS 1.83% at r12's sign-off alignment; over every y phase swept at the allowed x phase, VDD 1.65% to 1.87%, VSS 1.77% to 1.89%; with the specified SRAM power 1.77% and 1.35% at the new sign-off alignment; over the whole bump period VDD 1.43% to 4.55% and VSS 1.46% to 2.30% (issue list 1's SRAM), all estimates | r12, r13 |
+| IR drop | at most 2% static per rail, SRAMs at 1.5 and 0.8 mW | SRAMs at their views' 3.19 and 3.16 mW: sign-off at the current alignment VDD 1.87%, VSS 1.89% (issue list 1's SRAM), 1.71% and 1.83% at r12's; over every y phase swept at the allowed x phase, VDD 1.65% to 1.87%, VSS 1.77% to 1.89%; with the specified SRAM power 1.77% and 1.35% at the new sign-off alignment; over the whole bump period VDD 1.43% to 4.55% and VSS 1.46% to 2.30% (issue list 1's SRAM), all estimates | r12, r13 |
 | power | | 45.8 mW on the workload, an estimate | r12 |
 | DRC, LVS | no marker | 0 router markers, 0 deck markers beyond stock rules, LVS pass | r12 |
 | mutants, coverage | sign-off bars | 28 of 30 and 20 of 20 caught (survivors 16 and 30), 100% lines and branches | r12 |
@@ -112,9 +114,11 @@ A stage is redone when the content of its inputs or its settings changes.
   16 mV through the grid's sheet, which the deck's M8 and M9 rules leave no
   room to lower. Meeting 2% at every phase needs a floorplan with the list
   away from the corner.
-- The sign-off has not been run on the current `[power]` alignment. Its
-  drop there comes from the r13 sweep, which ran `signoff run --only ir`
-  with that configuration on the r12 database.
+- The sign-off at the current `[power]` alignment ran on the r12 build
+  (run r13), not in a `make signoff` from a fresh clone of 84515c5. With
+  its settings, the changed `flow/power_grid.tcl` draws the same grid as
+  07ede88's on the r12 database, shape for shape (a grid probe of each);
+  a full rebuild of 84515c5 has not run.
 - Detailed routing stops after 13 passes, because the router's stubborn-tile
   pass needed more than the machine's 47 GB twice. Runs r06, r07, r08, r10
   and r12 reached 0 markers within them, so the cap was not raised.
