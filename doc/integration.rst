@@ -572,9 +572,10 @@ doc/interface.rst and ``model/azb_ref_pkg.sv``.
 Open items
 ----------
 
-- Only the bump alignment in ``signoff/azb.toml`` and R0 are signed off.
-  At the other alignments tried, issue list 1 drops up to 4.11% on VDD
-  (table under "Power"). Other orientations need their own IR run.
+- Only VDD bumps at x = 55, 105 and 155 um of the die, and R0, hold 2%.
+  At other x phases issue list 1 drops up to 4.55% on VDD and 2.30% on VSS
+  (table under "Power", run r13). Other orientations need their own IR
+  sweep.
 - Detailed routing stops after 13 passes, because the router's
   stubborn-tile pass needed more than the machine's 47 GB twice. Runs r06,
   r07, r08, r10 and r12 reached 0 markers within them.
