@@ -8,15 +8,17 @@ the same GDS, with the same orientation, bump alignment and timing views.
 The ports and what is seen at them are specified in doc/interface.rst, and
 the floorplan, clocking and power grid are derived in doc/plan.rst.
 
-The block is signed off in release 1.1. Every sign-off check of the release
-run (r12, commit 07ede88) passes, and so do the project's own checks. The
+The block is signed off in release 1.2. Every sign-off check of the release
+run (r14, commit a38b972) passes, and so do the project's own checks. The
 sign-off covers R0 at the bump alignment under "Power" only.
 
 Figures
 -------
 
 Each figure names the run that measured it, and the measured figures stand
-in tables so that they can be updated after each run. A figure marked
+in tables so that they can be updated after each run. The release run r14
+rebuilt the layout of r12 byte for byte, so figures that r12 measured on
+that layout stand for r14 too. A figure marked
 "estimate" rests on the SRAM views (``fakeram_256x64`` and
 ``fakeram7_256x32``), whose Liberty is typical only and whose power is the
 view's own. That covers every slack, clock arrival, power and IR figure,
@@ -44,7 +46,7 @@ Outline and placement
      - frozen outline
    * - utilization
      - 53.0% at the floorplan, 61.5% after routing
-     - r01, r12
+     - r01, r14
    * - SRAMs inside
      - four ``fakeram_256x64``, two ``fakeram7_256x32``
      - RTL
@@ -189,7 +191,8 @@ The sign-off charges each SRAM the power of its view, about 3.2 mW at
 and 0.8 mW per issue list. ``[power]`` feeds at the worst alignment that
 the rule allows of those swept, VDD bumps at y = 20, 70 and 120 um.
 
-Static IR drop over the bump period (run r13, on the r12 layout, SRAMs at
+Static IR drop over the bump period (run r13, on the r12 layout, which is
+release 1.2's byte for byte (run r14), SRAMs at
 their views' power, estimates; ``make ir-sweep``, 51 alignments):
 
 .. list-table::
@@ -238,32 +241,32 @@ no phase relation between the two clocks.
    * - ``clk`` insertion at SS
      - 247.1 to 299.1 ps
      - at most 350 ps
-     - r12
+     - r14
      - estimate
    * - ``clk`` insertion at FF
      - 161.1 to 197.8 ps
      -
-     - r12
+     - r14
      - estimate
    * - ``clk`` skew at SS
      - 52.0 ps
      - at most 80 ps
-     - r12
+     - r14
      - estimate
    * - ``clk`` skew at FF
      - 36.6 ps
      -
-     - r12
+     - r14
      - estimate
    * - port skew at SS (port registers from the mean)
      - 24.2 ps
      - at most 44.45 ps
-     - r12
+     - r14
      - estimate
    * - mean arrival at SS, as the port budgets use it
      - 255.3 ps
      -
-     - r12
+     - r14
      - estimate
    * - ``ring_clk`` insertion and skew
      - reported only
@@ -391,14 +394,14 @@ in and out in shift.
    * - 0 to 15 (``scan_in[15:0]``, ``scan_out[15:0]``)
      - ``clk``
      - 466 flops, 467 in chain 15
-     - r12
+     - r14
    * - 16 (``scan_in[16]``, ``scan_out[16]``)
      - ``ring_clk``
      - 146 flops
-     - r12
+     - r14
 
 All 17 chains shift through in simulation on the final netlist
-(``make check-scan``, r12). Only ``func`` and shift are timed. Capture
+(``make check-scan``, r14). Only ``func`` and shift are timed. Capture
 (``scan_en`` low, ``test_mode`` high) is not a timed mode.
 
 Timing margins
@@ -419,23 +422,23 @@ therefore left hold 8 ps past zero at FF.
      - basis
    * - setup, ``func``, SS
      - +7.9 ps
-     - r12
+     - r14
      - estimate
    * - setup, ``func``, TT / FF
      - +114.2 / +164.8 ps
-     - r12
+     - r14
      - estimate
    * - setup, shift, SS
      - +608.6 ps
-     - r12
+     - r14
      - estimate
    * - hold, ``func`` and shift, SS / TT / FF
      - +21.7 / +13.1 / +7.9 ps
-     - r12
+     - r14
      - estimate
    * - TNS, every mode and corner
      - 0
-     - r12
+     - r14
      - estimate
 
 These slacks include 25 ps setup and 8 ps hold uncertainty on ``clk``,
@@ -544,7 +547,7 @@ are the late views' own. ``make check-views`` holds each pair to the routed
 netlist and SPEF under the ``func`` SDC, port group by port group, within
 10 ps: input setup and hold and the latest output times from the late
 view, the earliest output times from the early view. The largest
-differences, Liberty minus netlist in slack, run r12:
+differences, Liberty minus netlist in slack, run r14:
 
 .. list-table::
    :header-rows: 1
@@ -578,11 +581,10 @@ Open items
   sweep.
 - Detailed routing stops after 13 passes, because the router's
   stubborn-tile pass needed more than the machine's 47 GB twice. Runs r06,
-  r07, r08, r10 and r12 reached 0 markers within them.
-- The deck checks 45 of the die's 221 windows in each run. Six more draws on
-  the r07 layout, which differs from r08 only by 64 hold buffers, passed,
-  and the seven reached about 97 windows. The others were not checked, nor
-  was abutment with the chip.
+  r07, r08, r10, r12 and r14 reached 0 markers within them.
+- The deck checks 45 of the die's 221 windows in each run. Eight more draws
+  on the release layout passed, and the nine reached 153 windows (run r14).
+  The other 68 were not checked, nor was abutment with the chip.
 - Mutant 16 (issue list 1 write enable stuck at 1) survives. It writes only
   an entry that has just been read and that the next order rewrites before
   reading, so no port shows it.

@@ -593,7 +593,9 @@ drop and left it at 3.8% to 4.0%, so none was taken. Every copy is
 therefore placed with its VDD bumps at x = 55, 105 and 155 um, where both
 rails hold 2% at every y phase swept, and the y phase is free. Meeting 2%
 at every x phase needs issue list 1 away from the corner, which is a new
-floorplan.
+floorplan. Release 1.2 (run r14) signs off the worst of the allowed
+alignments, VDD bumps at y = 20 um, and its layout is r12's byte for byte,
+so the sweep above is the release layout's.
 
 Clock
 ~~~~~

@@ -149,3 +149,13 @@ typical only.
      - 0 router markers, 0 deck markers beyond stock rules (r12 build)
      - 8,212 (r12)
      - r13-ir-sweep.rst
+   * - r14
+     - a38b972
+     - clean rebuild to GDS and views (byte for byte r12's layout), full sign-off at the new feed alignment, release 1.2; five more deck draws on the same layout
+     - +7.9
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 router markers, 0 deck markers beyond stock rules
+     - 8,212 (cells, sign-off)
+     - r14-release.rst

@@ -18,56 +18,57 @@ placed eight times on the chip as it is.
 
 ![final layout](runs/r12-final.png)
 
-Final layout of run r12, the release run: lanes 0 to 3 from red (south) to
-blue, the scoreboard green, sequencer and settings purple, the ring node
-brown, the decision buffers and issue lists dark grey and fill light grey.
+Final layout of runs r12 and r14 (the same layout): lanes 0 to 3 from red
+(south) to blue, the scoreboard green, sequencer and settings purple, the
+ring node brown, the decision buffers and issue lists dark grey and fill
+light grey.
 
-**Status: release 1.1, signed off.** The release run (r12) is
-`make signoff` from a fresh clone of commit 07ede88, the release commit,
+**Status: release 1.2, signed off.** The release run (r14) is
+`make signoff` from a fresh clone of commit a38b972, the release commit,
 with an empty build folder and the pinned 12 threads. Its sign-off verdict
 is `SIGNOFF PASS` (28 checks pass, six are not applicable), every own check
 passes and every bad input fails as expected, so `make signoff` exits 0.
 `signoff run signoff/azb.toml --release` on the same build gives
 `SIGNOFF PASS` too, and `signoff/pending` is empty. The RTL and the
 outline are frozen from commit 6494ebf (doc/plan.rst, "RTL freeze").
-Since the release, run r13 swept the static drop over the whole bump period
-on the r12 layout and judged three grid changes. None held 2% at every
-alignment, so none was taken and the layout is r12's. The placement rule is
-narrowed instead (x phase fixed, y phase free), and `[power]` now feeds at
-the worst alignment that the rule allows. `signoff run signoff/azb.toml`
-with that configuration (commit 84515c5) on the r12 build gives
-`SIGNOFF PASS` (28 checks pass, six are not applicable), with 1.87% on VDD
-and 1.89% on VSS (run r13). The block has one level, so there is no flat timing across a
-hierarchy to run here. The chip times its eight copies flat.
+Release 1.2 signs off the worst bump alignment that the placement rule
+allows (VDD bumps at x = 55, 105 and 155 um of the die, any y phase): its
+`[power]` feeds there, and the IR sweep of run r13 covers the other
+alignments. The grid options judged in r13 are off, so every database,
+the DEF and the views are those of release 1.1 (07ede88, run r12), byte
+for byte; only the sign-off's feed points moved. The block has one level,
+so there is no flat timing across a hierarchy to run here. The chip times
+its eight copies flat.
 
 ## Targets and results
 
 Figures on the SRAMs rest on their typical-only views and are estimates.
-The figures below come from run r12 at commit 07ede88 unless the run column
-says otherwise.
+The figures below come from run r14 at commit a38b972 unless the run column
+says otherwise. Run r14 rebuilt the layout of r12 byte for byte, so every
+figure that r12 measured on it came out the same in r14.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 889 ps, slack >= 0 | +7.9 ps, TNS 0, extracted | r12 |
-| hold at SS, TT and FF | slack >= 0 | +21.7, +13.1, +7.9 ps | r12 |
-| ring clock | 4.0 ns, asynchronous | met, bounded crossings pass | r12 |
-| modes | `func`, `shift` at 200 MHz | both timed at SS, TT and FF; shift setup +608.6 ps | r12 |
-| port skew | port registers within 44.45 ps of the mean | 24.2 ps at SS, 18.4 ps at FF | r12 |
-| throughput | 1 block per lane per cycle | 1.0 (`bench_lane_blocks_per_cycle`) | r12, bench `workload` |
-| verdict latency | equal for every TU size, at most 12 cycles | 8 cycles for every size | r12, bench `workload` |
-| placed cells | about 50,000 | 50,310 after placement, 58,034 with taps, tree and repair buffers | r01, r12 |
-| insertion delay | at most 350 ps to every flop and SRAM clock pin | 247.1 to 299.1 ps at SS, 161.1 to 197.8 ps at FF | r12 (`check-clock`) |
-| skew | at most 80 ps | 52.0 ps at SS, 36.6 ps at FF | r12 (`check-clock`) |
-| flop fanout | at most 24 | 15 | r12 (`check-fanout`) |
-| SLVT share | at most 35% of cells | 3.7% (2,155 of 58,034) | r12 (`check-vt`) |
-| outline | about 1.3:1 at 53%, frozen | die 163.296 x 125.280 um (20,457.7 um2), core 158.976 x 120.960 um, 1.31:1, 53.0%; 61.5% after routing | r01, r12 |
-| pin edges | residual west, gate mask east, link and ring north | as specified | CI (`check_floorplan.tcl` on the placed database, which is r12's) |
-| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M8 over every rail and SRAM supply pin, M9 over the core | r12 |
-| IR drop | at most 2% static per rail, SRAMs at 1.5 and 0.8 mW | SRAMs at their views' 3.19 and 3.16 mW: sign-off at the current alignment VDD 1.87%, VSS 1.89% (issue list 1's SRAM), 1.71% and 1.83% at r12's; over every y phase swept at the allowed x phase, VDD 1.65% to 1.87%, VSS 1.77% to 1.89%; with the specified SRAM power 1.77% and 1.35% at the new sign-off alignment; over the whole bump period VDD 1.43% to 4.55% and VSS 1.46% to 2.30% (issue list 1's SRAM), all estimates | r12, r13 |
-| power | | 45.8 mW on the workload, an estimate | r12 |
-| DRC, LVS | no marker | 0 router markers, 0 deck markers beyond stock rules, LVS pass | r12 |
-| mutants, coverage | sign-off bars | 28 of 30 and 20 of 20 caught (survivors 16 and 30), 100% lines and branches | r12 |
-| hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | built by `make views`, with an early Liberty view for hold at each corner; `check-views` passes: the abstract against the GDS, input setup and hold and the latest and earliest output times within 10 ps (largest 9.1 ps) | r12 |
+| core clock at SS, setup | 889 ps, slack >= 0 | +7.9 ps, TNS 0, extracted | r14 |
+| hold at SS, TT and FF | slack >= 0 | +21.7, +13.1, +7.9 ps | r14 |
+| ring clock | 4.0 ns, asynchronous | met, bounded crossings pass | r14 |
+| modes | `func`, `shift` at 200 MHz | both timed at SS, TT and FF; shift setup +608.6 ps | r14 |
+| port skew | port registers within 44.45 ps of the mean | 24.2 ps at SS, 18.4 ps at FF | r14 |
+| throughput | 1 block per lane per cycle | 1.0 (`bench_lane_blocks_per_cycle`) | r14, bench `workload` |
+| verdict latency | equal for every TU size, at most 12 cycles | 8 cycles for every size | r14, bench `workload` |
+| placed cells | about 50,000 | 50,310 after placement, 58,034 with taps, tree and repair buffers | r01, r14 |
+| insertion delay | at most 350 ps to every flop and SRAM clock pin | 247.1 to 299.1 ps at SS, 161.1 to 197.8 ps at FF | r14 (`check-clock`) |
+| skew | at most 80 ps | 52.0 ps at SS, 36.6 ps at FF | r14 (`check-clock`) |
+| flop fanout | at most 24 | 15 | r14 (`check-fanout`) |
+| SLVT share | at most 35% of cells | 3.7% (2,155 of 58,034) | r14 (`check-vt`) |
+| outline | about 1.3:1 at 53%, frozen | die 163.296 x 125.280 um (20,457.7 um2), core 158.976 x 120.960 um, 1.31:1, 53.0%; 61.5% after routing | r01, r14 |
+| pin edges | residual west, gate mask east, link and ring north | as specified | CI (`check_floorplan.tcl` on the placed database, which is r12's and r14's) |
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M8 over every rail and SRAM supply pin, M9 over the core | r14 |
+| IR drop | at most 2% static per rail, SRAMs at 1.5 and 0.8 mW | SRAMs at their views' 3.19 and 3.16 mW: sign-off VDD 1.87%, VSS 1.89% (issue list 1's SRAM) at the worst alignment that the placement rule allows; over every y phase swept at the allowed x phase, VDD 1.65% to 1.87%, VSS 1.77% to 1.89%; with the specified SRAM power 1.77% and 1.35% (`check-ir-share`) at the sign-off alignment; over the whole bump period VDD 1.43% (best, VDD bump at (0, 10) um) to 4.55% (worst, (12.5, 37.5) um) and VSS 1.46% ((20, 0) um) to 2.30% ((40, 47.5) um), the worst of both at issue list 1's SRAM; all estimates | r14 (sign-off, `check-ir-share`), r13 (sweep on the same layout) |
+| power | | 45.8 mW on the workload, an estimate | r14 |
+| DRC, LVS | no marker | 0 router markers, 0 deck markers beyond stock rules, LVS pass | r14 |
+| mutants, coverage | sign-off bars | 28 of 30 and 20 of 20 caught (survivors 16 and 30), 100% lines and branches | r14 |
+| hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | built by `make views`, with an early Liberty view for hold at each corner; `check-views` passes: the abstract against the GDS, input setup and hold and the latest and earliest output times within 10 ps (largest 9.1 ps) | r14 |
 
 ## Build and test
 
@@ -88,6 +89,7 @@ the chip machine, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make check-ir-share` | the static drop with the specified SRAM power (1.5 and 0.8 mW), by superposition from the sign-off run and two more power and IR runs (`signoff/ir_share/`) |
 | `make grid-probe PROBE_IN=A.odb PROBE_OUT=B.odb` | the grid of the current settings drawn on another database in place of its own, for IR runs before a rebuild; `scripts/ir_split.py` splits the drop of such a run at an SRAM or cell |
 | `make ir-sweep` | the static drop at bump alignments over the whole 50 um period, one `signoff run --only ir` each with the feed points of `scripts/bump_sources.py`, with a table of both rails and their worst nodes (outside CI, about an hour) |
+| `$PYTHON_EXE scripts/drc_windows.py DRC_FOLDER...` | the deck windows that several `signoff run --only drc --seed N` draws reached together (outside CI) |
 | `make power-split` | the workload power of the sign-off's power check by group, kind and Vt class |
 | `make check-bad-inputs`, `make check-bad-clock`, `make check-bad-views`, `make check-bad-ir-share` | each own check on an input broken on purpose (`tests/cases/bad_inputs`), which must fail with the line that names the fault; the first runs in CI on the placed database, the others with `make signoff` on the final one |
 
@@ -114,17 +116,12 @@ A stage is redone when the content of its inputs or its settings changes.
   16 mV through the grid's sheet, which the deck's M8 and M9 rules leave no
   room to lower. Meeting 2% at every phase needs a floorplan with the list
   away from the corner.
-- The sign-off at the current `[power]` alignment ran on the r12 build
-  (run r13), not in a `make signoff` from a fresh clone of 84515c5. With
-  its settings, the changed `flow/power_grid.tcl` draws the same grid as
-  07ede88's on the r12 database, shape for shape (a grid probe of each);
-  a full rebuild of 84515c5 has not run.
 - Detailed routing stops after 13 passes, because the router's stubborn-tile
-  pass needed more than the machine's 47 GB twice. Runs r06, r07, r08, r10
-  and r12 reached 0 markers within them, so the cap was not raised.
-- The deck runs on 45 of the die's 221 windows. Six more draws on the r07
-  layout passed too, and together the seven reached about 97 windows. The
-  others were not checked.
+  pass needed more than the machine's 47 GB twice. Runs r06, r07, r08, r10,
+  r12 and r14 reached 0 markers within them, so the cap was not raised.
+- The deck runs on 45 of the die's 221 windows. Eight more draws on the same
+  layout passed too (run r14), and together the nine reached 153 of the
+  windows. The other 68 were not checked.
 - Mutant 16 (issue list 1 write enable stuck at 1) survives the bench
   phases aimed at it (lists filled to 256, forced closes, a core reset
   mid-order, back-to-back orders on both lists). It writes only an entry
