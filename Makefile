@@ -156,9 +156,10 @@ SWEEP_SYNTH ?= $(BUILD)/synth/azb_synth.v
 SWEEP_GDS ?= $(FINAL_GDS)
 SWEEP_OUT ?= $(BUILD)/ir_sweep
 SWEEP_JOBS ?= 6
+SWEEP_SOURCE ?= the final database of this build
 .PHONY: ir-sweep power-split
 ir-sweep:
-	scripts/ir_sweep.py --odb $(SWEEP_DB) --synth $(SWEEP_SYNTH) --gds $(SWEEP_GDS) --out $(SWEEP_OUT) --jobs $(SWEEP_JOBS) --threads 2
+	scripts/ir_sweep.py --odb $(SWEEP_DB) --synth $(SWEEP_SYNTH) --gds $(SWEEP_GDS) --out $(SWEEP_OUT) --jobs $(SWEEP_JOBS) --threads 2 --source '$(SWEEP_SOURCE)' $(SWEEP_ARGS)
 
 # workload power by group, kind and Vt class, from the sign-off's power folder
 power-split:

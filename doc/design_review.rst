@@ -6,7 +6,8 @@ the requirements, working concrete cases through it and recomputing its
 budgets. A second round of cases (R2-1 to R2-5) came later from the same
 sources, and a third (R3-1 to R3-9) reviewed the specification after the
 threshold unit changed to a per-block limit and the handoff rules were settled
-by the protocol models. Each row gives the failing case, its severity, the change that the
+by the protocol models. A fourth (R4-1 to R4-4) reviewed the SRAM clock
+gates of release 1.3 in the same way. Each row gives the failing case, its severity, the change that the
 specification now carries, and the testbench run or flow run that covers it.
 Bench runs are named by their ``+test=`` plusarg in design.json.
 
@@ -235,6 +236,41 @@ Bench runs are named by their ``+test=`` plusarg in design.json.
      - The interface gives every width, unused bits read 0, and index 4 is
        reserved below five lanes.
      - bench ``commit``
+   * - R4-1
+     - With its clock stopped between accesses, an SRAM holds its last read
+       on ``rd_out`` instead of going unknown. A reader that took ``rdata``
+       outside the cycle after a read would take a stale word unseen, where
+       the ungated SRAM gave an unknown value that gate simulation shows.
+     - serious
+     - None needed. The issue list word is taken only on ``capture_q``, the
+       cycle after its read, and a decision buffer word only through
+       ``r2_take_ram``, which is set only the cycle after a read.
+     - bench ``orders``, ``stalls``, ``errors`` on RTL and on both
+       netlists (sign-off ``gatesim``)
+   * - R4-2
+     - The clock gate's clock arrives ahead of the SRAM clock pin, so its
+       enable has less time than ``ce_in`` had.
+     - serious
+     - Each enable is the SRAM's ``ce``, which comes from registers
+       (``wr_en``, ``read_ce``, ``list_ce_q``) through at most one OR gate,
+       so no enable is computed early.
+     - sign-off ``slack`` at SS, run r15
+   * - R4-3
+     - The wrapper's x2 clock gate drives the SRAM clock pin (25 fF) about
+       60 ps behind the registers beside it, which put the SRAM pins at
+       362 ps of insertion at SS at the clock-tree stage.
+     - serious
+     - The flow swaps each SRAM's gate for the x5 SLVT gate of the same
+       function and hangs it on the input net of the nearest leaf buffer
+       (``flow/cts.tcl``).
+     - ``check-clock``, run r15
+   * - R4-4
+     - In scan shift the test enable holds every SRAM clock on, so the
+       SRAMs are clocked with the functional ``ce`` while the chains shift.
+     - minor
+     - Not changed from release 1.2. The scan test neither loads nor reads
+       the SRAM contents.
+     - bench ``test_mode``, ``check-scan``
 
 Surviving mutants
 -----------------

@@ -605,7 +605,12 @@ clock pin within 350 ps with at most 80 ps of skew. The farthest sinks are
 the issue lists, about 160 um east and 120 um north of the pin. The tree is
 built from that corner with its leaf buffers near the registers, and the
 SRAM clock pins hang on the register tree rather than on a macro tree of
-their own, so that the buffers' arrivals match the flops'. The port budgets
+their own, so that their arrivals match the flops'. Each SRAM is clocked
+through its own clock gate, which is placed beside its clock pin and fed
+from the input net of the nearest leaf buffer. The SRAM pin is a heavy
+load for the wrapper's x2 gate, which reached it 60 ps behind the registers
+beside it, so the flow swaps that gate for the x5 SLVT gate of the same
+function. The port budgets
 count from the mean arrival, so the insertion delay is not charged to them.
 
 The reset synchronizers are the exception. A pin reset may rise 20 ps after
@@ -645,6 +650,15 @@ prefetch queue is declared as a packed array, because synthesis had stored
 the unpacked one as two wide words and the sign-off ``rtl`` check paired its
 registers wrongly (run r04). From now on an RTL change needs a reason from a
 report, a review finding or a failing test.
+
+Release 1.3 changed the RTL once after the freeze. Each SRAM wrapper
+(``azb_decision_ram``, ``azb_issue_ram``) now clocks its SRAM through an
+``azb_clock_gate`` enabled by the SRAM's ``ce`` and held on by
+``scan_en``. The reason is the power split of run r13: the six SRAMs drew
+19.10 of the 45.84 mW of the workload, almost all of it clock energy that
+the views charge on every edge, while the workload accesses each SRAM in 37%
+of its cycles (duty table of run r15). No other module changed, and the
+bench, its workload and the reference model are unchanged.
 
 The outline is frozen with it: core 158.976 x 120.960 um and die 163.296 x
 125.280 um (20,458 um2), 53.0% at the floorplan. ``CORE_SIZE`` in

@@ -15,15 +15,25 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well ahead of the registers. They come off the clock net here and hang on
-# the register tree once it is built.
-set sram_clocks {}
+# SRAM CLOCK GATES
+# Each SRAM is clocked through a clock gate of its own. The gates come off the
+# clock net here and hang on the register tree once it is built, so that the
+# SRAM pins are clocked at the depth of the registers.
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    dict set sram_clocks $inst [$pin getNet]
+    set gate ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$inst getName]: the clock pin is not driven by a clock gate"
+    }
+    [[$inst findITerm clk] getNet] setSigType CLOCK
+    set pin [$gate findITerm CLK]
+    dict set sram_gates $inst [list $gate [$pin getNet]]
     $pin disconnect
 }
 
@@ -100,27 +110,26 @@ proc nearest_leaf {leaves x y} {
     return $best
 }
 
-# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
-# input of the nearest leaf buffer, so that the pin is clocked at the same
-# depth as the registers. Hung on a leaf net, the far decision buffers were
-# clocked 110 ps after the registers. The SRAM clock pin is a heavy load, so
-# the buffer is of the root's size.
-set index 0
-dict for {sram root} $sram_clocks {
-    set pin [$sram findITerm clk]
+# Each SRAM clock gate is placed beside its SRAM's clock pin and fed from the
+# input of the nearest leaf buffer, so that the pin is clocked at nearly the
+# depth of the registers. Hung on a leaf net, the far decision buffers were
+# clocked 110 ps after the registers. The SRAM clock pin is a heavy load for
+# the wrapper's x2 gate, which reached it 60 ps behind the registers beside it
+# (362 ps of insertion at SS), so the gate is swapped for the x5 SLVT one of
+# the same function. Feeding the gates from higher nets of the tree, or from
+# a buffer of their own beside the driver of the leaf's input, gained at most
+# 10 ps on the SRAM pins and made the registers near the issue lists or the
+# reset synchronizers earlier or later, so the skew grew.
+dict for {sram entry} $sram_gates {
+    lassign $entry gate root
     set port [[lindex [$root getBTerms] 0] getName]
-    lassign [$pin getAvgXY] found x y
+    lassign [[$sram findITerm clk] getAvgXY] found x y
     set leaf [nearest_leaf [dict get $leaves $port] $x $y]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] clkbuf_sram_$index]
-    set net [odb::dbNet_create $block clknet_sram_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation [expr {$x - [ord::microns_to_dbu 3.0]}] $y
-    $buffer setPlacementStatus PLACED
-    puts "[$sram getName] clocked by [$buffer getName] beside [$leaf getName]"
-    incr index
+    $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+    [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
+    $gate setLocation [expr {$x - [ord::microns_to_dbu 3.0]}] $y
+    $gate setPlacementStatus PLACED
+    puts "[$sram getName] clocked by [$gate getName] beside [$leaf getName]"
 }
 global_connect
 

@@ -178,6 +178,7 @@ module azb_scoreboard
   for (genvar list = 0; list < 2; list++) begin : g_list
     azb_issue_ram u_list (
       .clk  (clk),
+      .test_enable(scan_en),
       .ce   (list_ce_q[list]),
       .we   (list_we_q[list]),
       .addr (list_addr_q[list]),

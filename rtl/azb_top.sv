@@ -199,6 +199,7 @@ module azb_top
 
     azb_decision_ram u_buffer (
       .clk  (clk),
+      .test_enable(scan_en),
       .ce   (ram_ce),
       .we   (ram_we),
       .addr (ram_addr),

@@ -175,8 +175,8 @@ check-bad-ir-share: check-ir-share
 check-bad-ir-sweep:
 	@rm -rf $(BAD_DIR)/ir_sweep $(BAD_DIR)/power_split && mkdir -p $(BAD_DIR)
 	@for kind in good missing unread; do $(BAD_CASES)/ir_sweep_runs.py $(BAD_DIR)/ir_sweep/$$kind $$kind; done
-	scripts/ir_sweep.py --odb none.odb --out $(BAD_DIR)/ir_sweep/good --table-only
-	$(call expect_failure,ir_sweep_missing,scripts/ir_sweep.py --odb none.odb --out $(BAD_DIR)/ir_sweep/missing --table-only,^ir_sweep: FAIL a010p0_000p0: no ir check)
-	$(call expect_failure,ir_sweep_unread,scripts/ir_sweep.py --odb none.odb --out $(BAD_DIR)/ir_sweep/unread --table-only,^ir_sweep: FAIL a020p0_020p0: unread item drop/VSS)
+	scripts/ir_sweep.py --odb none.odb --out $(BAD_DIR)/ir_sweep/good --table-only --source 'a bad-input case'
+	$(call expect_failure,ir_sweep_missing,scripts/ir_sweep.py --odb none.odb --out $(BAD_DIR)/ir_sweep/missing --table-only --source 'a bad-input case',^ir_sweep: FAIL a010p0_000p0: no ir check)
+	$(call expect_failure,ir_sweep_unread,scripts/ir_sweep.py --odb none.odb --out $(BAD_DIR)/ir_sweep/unread --table-only --source 'a bad-input case',^ir_sweep: FAIL a020p0_020p0: unread item drop/VSS)
 	@$(BAD_CASES)/power_split_input.py $(BAD_DIR)/power_split
 	$(call expect_failure,power_split,scripts/power_split.py $(BAD_DIR)/power_split,^power_split: FAIL sum_gate: no threshold-voltage class)
