@@ -12,6 +12,11 @@ The block is signed off in release 1.2. Every sign-off check of the release
 run (r14, commit a38b972) passes, and so do the project's own checks. The
 sign-off covers R0 at the bump alignment under "Power" only.
 
+These notes describe release 1.2. The release 1.3 change on main, which
+clocks each SRAM through a clock gate enabled by its access, is not signed
+off (run r15), and nothing below changes with it until it is, except where
+a figure names r15.
+
 Figures
 -------
 

@@ -658,7 +658,9 @@ Release 1.3 changed the RTL once after the freeze. Each SRAM wrapper
 19.10 of the 45.84 mW of the workload, almost all of it clock energy that
 the views charge on every edge, while the workload accesses each SRAM in 37%
 of its cycles (duty table of run r15). No other module changed, and the
-bench, its workload and the reference model are unchanged.
+bench, its workload and the reference model are unchanged. On the routed
+database of run r15 the workload power is 34.07 mW. The change is not
+signed off yet, because that run stopped in the ECO stage.
 
 The outline is frozen with it: core 158.976 x 120.960 um and die 163.296 x
 125.280 um (20,458 um2), 53.0% at the floorplan. ``CORE_SIZE`` in

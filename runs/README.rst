@@ -159,3 +159,13 @@ typical only.
      - 0 router markers, 0 deck markers beyond stock rules
      - 8,212 (cells, sign-off)
      - r14-release.rst
+   * - r15
+     - 1b6f3e1, 1200e7a
+     - SRAM clock gates: power and duty measured on r14's databases, five clock-tree arrangements, clean rebuild to detailed route, ECO stopped twice (DRT-1231); IR sweep and power check on the route database
+     - +7.4 (route)
+     - 0
+     - +1.2 (FF, route, before the ECO)
+     - 0
+     - 0 router markers (route stage); no GDS
+     - 11,794 (with macros, route stage)
+     - r15-release.rst

@@ -23,29 +23,34 @@ Final layout of runs r12 and r14 (the same layout): lanes 0 to 3 from red
 ring node brown, the decision buffers and issue lists dark grey and fill
 light grey.
 
-**Status: release 1.2, signed off.** The release run (r14) is
-`make signoff` from a fresh clone of commit a38b972, the release commit,
-with an empty build folder and the pinned 12 threads. Its sign-off verdict
-is `SIGNOFF PASS` (28 checks pass, six are not applicable), every own check
-passes and every bad input fails as expected, so `make signoff` exits 0.
-`signoff run signoff/azb.toml --release` on the same build gives
-`SIGNOFF PASS` too, and `signoff/pending` is empty. The RTL and the
-outline are frozen from commit 6494ebf (doc/plan.rst, "RTL freeze").
-Release 1.2 signs off the worst bump alignment that the placement rule
-allows (VDD bumps at x = 55, 105 and 155 um of the die, any y phase): its
-`[power]` feeds there, and the IR sweep of run r13 covers the other
-alignments. The grid options judged in r13 are off, so every database,
-the DEF and the views are those of release 1.1 (07ede88, run r12), byte
-for byte; only the sign-off's feed points moved. The block has one level,
-so there is no flat timing across a hierarchy to run here. The chip times
-its eight copies flat.
+**Status: release 1.2 is the signed-off release; main carries the release
+1.3 change, which is not signed off.** Release 1.2 is commit a38b972, run
+r14: `make signoff` from a fresh clone gave `SIGNOFF PASS` (28 checks pass,
+six are not applicable), every own check passed, and `signoff run
+signoff/azb.toml --release` passed on the same build. The RTL and the
+outline were frozen at commit 6494ebf (doc/plan.rst, "RTL freeze").
+
+Release 1.3 gates each SRAM's clock by its access, which is the one RTL
+change since the freeze. Its release run (r15, commit 1b6f3e1) reached a
+routed database with no router marker, setup +7.38 ps and hold +1.17 ps, and
+then stopped twice in the ECO stage, where the router found no access point
+on a flop's scan input (DRT-1231). The routed database also has the core
+reset synchronizer 52 to 66 ps ahead of the mean clock arrival, beyond the
+44.45 ps port skew. On that database the sign-off's power check reads
+34.07 mW on the workload, against 45.84 mW in release 1.2 and the 1.3
+target of 41.0 mW. Both faults stand in `signoff/pending`.
+
+The block has one level, so there is no flat timing across a hierarchy to
+run here. The chip times its eight copies flat.
 
 ## Targets and results
 
 Figures on the SRAMs rest on their typical-only views and are estimates.
-The figures below come from run r14 at commit a38b972 unless the run column
-says otherwise. Run r14 rebuilt the layout of r12 byte for byte, so every
-figure that r12 measured on it came out the same in r14.
+The figures below are release 1.2's, from run r14 at commit a38b972, unless
+the run column says otherwise. Run r14 rebuilt the layout of r12 byte for
+byte, so every figure that r12 measured on it came out the same in r14.
+Figures of run r15 are of the release 1.3 change on its route database,
+before the ECO, and are not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -65,7 +70,7 @@ figure that r12 measured on it came out the same in r14.
 | pin edges | residual west, gate mask east, link and ring north | as specified | CI (`check_floorplan.tcl` on the placed database, which is r12's and r14's) |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M8 over every rail and SRAM supply pin, M9 over the core | r14 |
 | IR drop | at most 2% static per rail, SRAMs at 1.5 and 0.8 mW | SRAMs at their views' 3.19 and 3.16 mW: sign-off VDD 1.87%, VSS 1.89% (issue list 1's SRAM) at the worst alignment that the placement rule allows; over every y phase swept at the allowed x phase, VDD 1.65% to 1.87%, VSS 1.77% to 1.89%; with the specified SRAM power 1.77% and 1.35% (`check-ir-share`) at the sign-off alignment; over the whole bump period VDD 1.43% (best, VDD bump at (0, 10) um) to 4.55% (worst, (12.5, 37.5) um) and VSS 1.46% ((20, 0) um) to 2.30% ((40, 47.5) um), the worst of both at issue list 1's SRAM; all estimates | r14 (sign-off, `check-ir-share`), r13 (sweep on the same layout) |
-| power | | 45.8 mW on the workload, an estimate | r14 |
+| power | at most 41.0 mW on the workload (release 1.3) | 45.8 mW in release 1.2; 34.07 mW with the SRAM clock gates, of which the SRAMs 7.64 mW (19.10 mW in release 1.2); all estimates | r14, r15 (route database) |
 | DRC, LVS | no marker | 0 router markers, 0 deck markers beyond stock rules, LVS pass | r14 |
 | mutants, coverage | sign-off bars | 28 of 30 and 20 of 20 caught (survivors 16 and 30), 100% lines and branches | r14 |
 | hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | built by `make views`, with an early Liberty view for hold at each corner; `check-views` passes: the abstract against the GDS, input setup and hold and the latest and earliest output times within 10 ps (largest 9.1 ps) | r14 |
@@ -91,6 +96,8 @@ the chip machine, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make ir-sweep` | the static drop at bump alignments over the whole 50 um period, one `signoff run --only ir` each with the feed points of `scripts/bump_sources.py`, with a table of both rails and their worst nodes (outside CI, about an hour) |
 | `$PYTHON_EXE scripts/drc_windows.py DRC_FOLDER...` | the deck windows that several `signoff run --only drc --seed N` draws reached together (outside CI) |
 | `make power-split` | the workload power of the sign-off's power check by group, kind and Vt class |
+| `scripts/power_estimate.sh DB OUT` | the workload power of a placed or clock-tree database before routing (the locked bench's `workload` run on the netlist, SAIF, OpenSTA at TT), with power by group and unit and a duty table of the SRAMs, clock gates and ungated flops (outside CI, about 50 minutes) |
+| `CHECK_DB=DB LEVELS_OUT=F openroad -exit scripts/clock_levels.tcl`, `scripts/clock_level_power.py F INSTANCES` | the clock tree's cells by level, and their power from an estimate's `instances.tsv` |
 | `make check-bad-inputs`, `make check-bad-clock`, `make check-bad-views`, `make check-bad-ir-share` | each own check on an input broken on purpose (`tests/cases/bad_inputs`), which must fail with the line that names the fault; the first runs in CI on the placed database, the others with `make signoff` on the final one |
 
 A stage is redone when the content of its inputs or its settings changes.
@@ -107,6 +114,29 @@ A stage is redone when the content of its inputs or its settings changes.
 
 ## Open items
 
+- Release 1.3 is not signed off. Its release run r15 stops in the ECO
+  stage: detailed routing reports no access point on
+  `g_lane[2].u_lane/block[53]_reg/SI` (DRT-1231) in its second
+  search-and-repair pass, with and without a free site beside the ECO's
+  new cells (runs/r15-release.rst). The cause is not found.
+- In r15 the core reset synchronizer's clock, chosen at the clock-tree
+  stage for the removal check, leads the mean clock arrival by 65.5 ps at
+  SS, and by 52.3 ps after the ECO's clock buffer, against the 44.45 ps
+  port skew. The clock tree of release 1.3 is otherwise within 66 ps.
+- The release 1.3 power figure (34.07 mW) is the sign-off's power check on
+  the route database of r15, before the ECO's hold buffers. It is not
+  `runs/signoff.csv`'s figure, which stays release 1.2's 45.84 mW.
+- No register gained a clock gate. The seldom-loading registers (settings,
+  scoreboard tags, lengths and counters, sequencer close flags) draw 0.5 to
+  0.6 mW in all on the workload (estimate), and the SRAM gates alone meet
+  the power target.
+- The workload reads no decision buffer: every answer comes from the bypass
+  registers. The buffers' read power and the read path's activity are not
+  in the power figure.
+- The locked limits' note on SRAM power describes release 1.2. With gated
+  clocks a decision buffer draws 1.28 mW on the workload, below the
+  specified 1.5 mW, so the sign-off's IR check alone no longer covers the
+  specified SRAM power. `make check-ir-share` covers it.
 - Static drop is within 2% only with the VDD bumps at x = 55, 105 and
   155 um of the die, and every copy must be placed so (doc/integration.rst,
   "Power"). The y phase is free, swept at 10 um steps. At other x phases
