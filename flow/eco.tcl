@@ -96,21 +96,13 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Unchanged cells are locked in legalization, so that only new and resized
-# cells move. New and resized cells keep a free site on each side: in run
-# r15 a hold buffer legalized against a scan flop left the flop's SI pin
-# with no access point, and the router stopped (DRT-1231).
+# cells move.
 set locked {}
-set moving {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
-    } elseif {![unchanged $inst]} {
-        lappend moving [$inst getName]
     }
-}
-if {[llength $moving]} {
-    set_placement_padding -left $::env(ECO_PADDING) -right $::env(ECO_PADDING) -instances [get_cells $moving]
 }
 detailed_placement
 foreach inst $locked {

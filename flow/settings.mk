@@ -116,8 +116,6 @@ export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 8
 # The port skew limit is 44.45 ps; the synchronizers keep 6 ps of it.
 export SYNC_MAX_LEAD   = 38
-# Sites kept free on each side of a cell that the ECO adds or resizes.
-export ECO_PADDING     = 1
 
 # FINISH
 # Plain fillers only: decap cells placed after routing can break spacing to
