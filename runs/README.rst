@@ -161,7 +161,7 @@ typical only.
      - r14-release.rst
    * - r15
      - 1b6f3e1, 1200e7a
-     - SRAM clock gates: power and duty measured on r14's databases, five clock-tree arrangements, clean rebuild to detailed route, ECO stopped twice (DRT-1231); IR sweep and power check on the route database
+     - SRAM clock gates: power and duty measured on r14's databases, seven clock-tree arrangements, clean rebuild to detailed route, ECO stopped in three attempts (DRT-1231); IR sweep and power check on the route database
      - +7.4 (route)
      - 0
      - +1.2 (FF, route, before the ECO)

@@ -8,7 +8,7 @@ each falling clock edge whether ``ce_in`` is high or not, about 3.03 mW per
 SRAM at 889 ps. No SRAM clock was gated. This run measured where the power
 goes, gated each SRAM's clock by its access and rebuilt from synthesis as
 the release run of release 1.3. The rebuild reached a routed database with
-no router marker and positive setup and hold, and then stopped twice in the
+no router marker and positive setup and hold, and then stopped three times in the
 ECO stage, so release 1.3 is not signed off and release 1.2 remains the
 signed-off release.
 
@@ -189,7 +189,7 @@ Clock tree
 ----------
 
 The SRAM clock pins hang on the register tree as before, now through their
-gates. Five arrangements were built to the clock-tree stage and judged with
+gates. Seven arrangements were built to the clock-tree stage and judged with
 ``check-clock`` on estimated parasitics (the clock-tree stage reads about
 40 ps later than the routed design; r14 itself reads 253.2 to 337.3 ps
 here):
@@ -343,9 +343,12 @@ The first guess was that a new cell legalized against the flop blocked the
 pin, so commit 1200e7a made the ECO keep a free site on each side of every
 new or resized cell (``ECO_PADDING``). Rerun from the same route database
 (every earlier stage's input stamp unchanged), the ECO stopped at the same
-pin in the same pass. The guess was wrong, and the cause is still open. A
-third ECO with the router's pin access analysis run again before detailed
-routing was started on a copy of the route database; its result is below.
+pin in the same pass. The guess was wrong, so the padding was taken out
+again. A third ECO on a copy of the route database ran the router's pin
+access analysis (``pin_access``) once more before detailed routing, since
+the router's access points of an ECO can be stale. It stopped at the same
+pin in the same pass as well. The cause is still open. The flow's ECO is
+r14's.
 
 The routed database also shows a second fault. The core reset
 synchronizer ``u_core_reset/release_n_reg``, clocked early at the clock-tree
@@ -355,6 +358,12 @@ port path (``res_credit``, ``rc_ready``, ``gm_valid``), so it must stay
 within the port skew of 44.45 ps. In r14 it stayed within 38 ps. The routed
 clock reaches the other sinks in 234.4 to 300.2 ps (midway), so without the
 synchronizer the skew would be 65.8 ps.
+
+.. image:: r15-route.png
+
+The route database of r15 (``scripts/layout_picture.py`` on its DEF, no
+fill yet): lanes 0 to 3 from red (south) to blue, the scoreboard green,
+sequencer and settings purple, the ring node brown, the SRAMs dark grey.
 
 Sign-off
 --------
@@ -453,8 +462,12 @@ Not checked
   the sign-off), and pass.
 - ``scripts/power_estimate.sh`` ran end to end on r14's and the new
   clock-tree databases and on the new placed database. Its r14 clock-tree
-  figure (45.95 mW) is within 0.3% of r14's sign-off (45.84 mW). It has no
-  bad-input case in CI yet, and its SRAM model writes the addressed word,
-  which is what the sign-off's corrected fakeram model does.
+  figure (45.95 mW) is within 0.3% of r14's sign-off (45.84 mW). Its SRAM
+  model writes the addressed word, as the sign-off's corrected fakeram
+  model does. It has no bad-input case in CI. By hand, it failed as it
+  should on a missing database (``power_estimate: FAIL no database``), and
+  ``scripts/clock_level_power.py`` failed on a level list and a power table
+  of two different databases (``FAIL delaybuf_40_clk has no power``), as
+  did ``scripts/clock_levels.tcl`` on a missing database.
 - The estimates use the workload's whole run, reset and ring set-up
   included, as the sign-off's power check does.

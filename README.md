@@ -33,7 +33,7 @@ outline were frozen at commit 6494ebf (doc/plan.rst, "RTL freeze").
 Release 1.3 gates each SRAM's clock by its access, which is the one RTL
 change since the freeze. Its release run (r15, commit 1b6f3e1) reached a
 routed database with no router marker, setup +7.38 ps and hold +1.17 ps, and
-then stopped twice in the ECO stage, where the router found no access point
+then stopped in the ECO stage in three attempts, where the router found no access point
 on a flop's scan input (DRT-1231). The routed database also has the core
 reset synchronizer 52 to 66 ps ahead of the mean clock arrival, beyond the
 44.45 ps port skew. On that database the sign-off's power check reads
@@ -117,8 +117,9 @@ A stage is redone when the content of its inputs or its settings changes.
 - Release 1.3 is not signed off. Its release run r15 stops in the ECO
   stage: detailed routing reports no access point on
   `g_lane[2].u_lane/block[53]_reg/SI` (DRT-1231) in its second
-  search-and-repair pass, with and without a free site beside the ECO's
-  new cells (runs/r15-release.rst). The cause is not found.
+  search-and-repair pass, in three attempts: as built, with a free site
+  beside the ECO's new cells, and with the router's pin access analysis
+  run again first (runs/r15-release.rst). The cause is not found.
 - In r15 the core reset synchronizer's clock, chosen at the clock-tree
   stage for the removal check, leads the mean clock arrival by 65.5 ps at
   SS, and by 52.3 ps after the ECO's clock buffer, against the 44.45 ps
