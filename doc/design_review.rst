@@ -254,7 +254,8 @@ Bench runs are named by their ``+test=`` plusarg in design.json.
      - Each enable is the SRAM's ``ce``, which comes from registers
        (``wr_en``, ``read_ce``, ``list_ce_q``) through at most one OR gate,
        so no enable is computed early.
-     - sign-off ``slack`` at SS, run r15
+     - timing at the route stage of run r15 (setup +7.38 ps at SS); the
+       sign-off ``slack`` check has not run on this RTL
    * - R4-3
      - The wrapper's x2 clock gate drives the SRAM clock pin (25 fF) about
        60 ps behind the registers beside it, which put the SRAM pins at
@@ -263,7 +264,8 @@ Bench runs are named by their ``+test=`` plusarg in design.json.
      - The flow swaps each SRAM's gate for the x5 SLVT gate of the same
        function and hangs it on the input net of the nearest leaf buffer
        (``flow/cts.tcl``).
-     - ``check-clock``, run r15
+     - ``check-clock`` at the clock-tree stage, run r15; not yet on a
+       final database
    * - R4-4
      - In scan shift the test enable holds every SRAM clock on, so the
        SRAMs are clocked with the functional ``ce`` while the chains shift.

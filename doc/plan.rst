@@ -597,6 +597,16 @@ floorplan. Release 1.2 (run r14) signs off the worst of the allowed
 alignments, VDD bumps at y = 20 um, and its layout is r12's byte for byte,
 so the sweep above is the release layout's.
 
+With the SRAM clock gates of release 1.3 the SRAMs draw a third of their
+former current, and the sweep of run r15 on its route database (51
+alignments, not signed off) moves the limit elsewhere. VSS holds 2% at every
+alignment (at most 1.66%), and issue list 1 is no longer the worst node.
+VDD misses at y phases of 0 to 7.5 um (up to 2.36%), where the southern row
+of VDD pads lies partly off the die and the cells around lane 0's decision
+buffer reach a pad 50 um to the north, and at x phase 10 um with y 30 to
+40 um (up to 2.08%). The rule for release 1.3 will be set on its final
+database.
+
 Clock
 ~~~~~
 

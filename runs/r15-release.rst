@@ -450,7 +450,44 @@ sequential group is unchanged, since no register gained a gate.
 IR drop and the bump phase
 --------------------------
 
-@@ir@@
+``make ir-sweep`` (``scripts/ir_sweep.py``) ran on the route database of
+r15, since no final database exists: 25 coarse alignments 10 um apart and 16
+fine ones 2.5 um around the worst of each rail (``r15-sweep-route.rst``),
+then ten at release 1.2's allowed x phase of 5 um with y at 0 to 7.5, 20,
+30 and 40 to 47.5 um (``r15-sweep-band.rst``). Each SRAM is at its view's
+workload power, 1.28 mW a decision buffer and 1.26 mW an issue list. The
+ECO's hold buffers are not in this database.
+
+::
+
+   ir_sweep: VDD worst 2.181% (15.3 mV) at VDD bump (40.0, 2.5), VSS bump (15.0, 27.5): g_lane[0].u_buffer/hold11844 (72.981, 22.95)
+   ir_sweep: VDD MISS over 2.0% at 11 of 41 alignments
+   ir_sweep: VSS worst 1.664% (11.6 mV) at VDD bump (30.0, 32.5), VSS bump (5.0, 7.5): clkbuf_0_g_lane[0].u_lane/clk_input (5.832, 18.36)
+   ir_sweep: VSS within 2.0% at all 41 alignments
+   ir_sweep: VDD worst 2.362% (16.5 mV) at VDD bump (5.0, 7.5), VSS bump (30.0, 32.5): g_lane[0].u_buffer/hold11844 (72.981, 22.95)
+   ir_sweep: VDD MISS over 2.0% at 4 of 10 alignments
+
+Over all 51 alignments VDD reads 1.454% (best, VDD bump at (20, 30) um) to
+2.362% (worst, (5, 7.5) um), and VSS 0.832% ((20, 40) um) to 1.664%
+((30, 32.5) um). VSS holds 2% everywhere, against 2.30% at worst in r13.
+With a third of the SRAM current, issue list 1 is no longer the worst node
+of either rail. Two groups of alignments miss 2% on VDD:
+
+- VDD y phases from 0 to 7.5 um (2.02% to 2.36% at x phases 0, 5, 30,
+  37.5, 40 and 42.5 um; x phases 10 and 20 um pass at y 0 with 1.95%), and
+  y 47.5 um at x 40 um (2.03%). For y phases below 8 um the southern row of
+  VDD pads lies partly off the die, since a 16 um pad counts only where it
+  lies wholly on it, so the south-centre cells around lane 0's decision
+  buffer reach a pad 50 um or more to the north. The worst node is an SRAM
+  input hold buffer of lane 0 at (73.0, 23.0) um.
+- x phase 10 um with y phases 30 and 40 um (2.03% and 2.08%), at issue
+  list 1: the VDD pad column at x = 160 um lies partly off the die.
+
+So the release 1.2 rule (VDD bumps at x = 55, 105 and 155 um, any y phase)
+would not hold for this layout. At x phase 5 um, y phases from 20 to
+47.5 um pass (1.48% to 1.97%), and 0 to 7.5 um fail. The edge between
+7.5 and 20 um, and the x edges of the passing band, were not measured in
+steps of 0.5 um, and ``make check-ir-share`` was not run on this layout.
 
 Not checked
 -----------

@@ -134,6 +134,13 @@ A stage is redone when the content of its inputs or its settings changes.
 - The workload reads no decision buffer: every answer comes from the bypass
   registers. The buffers' read power and the read path's activity are not
   in the power figure.
+- The bump placement rule is release 1.2's and does not carry over. On the
+  route database of release 1.3 (run r15, before the ECO) VSS holds 2% at
+  all 51 alignments swept (at most 1.66%), but VDD reaches 2.36% at VDD y
+  phases of 0 to 7.5 um, where the southern row of VDD pads lies partly off
+  the die, and 2.08% at x phase 10 um with y 30 to 40 um. At the rule's x
+  phase of 5 um, y phases 20 to 47.5 um pass. A rule for release 1.3 needs
+  its final database and the y edge measured in 0.5 um steps.
 - The locked limits' note on SRAM power describes release 1.2. With gated
   clocks a decision buffer draws 1.28 mW on the workload, below the
   specified 1.5 mW, so the sign-off's IR check alone no longer covers the
