@@ -156,38 +156,11 @@ proc removal_slack {flop} {
     estimate_parasitics -placement
     return [get_property [get_pins [$flop getName]/RESETN] slack_min]
 }
-set tree_nets {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-        set net [[$inst findITerm CLK] getNet]
-    } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        set net [[$inst findITerm Y] getNet]
-        if {[$net getSigType] ne "CLOCK"} continue
-    } else {
-        continue
-    }
-    set driver [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] 0]
-    if {$driver eq ""} continue
-    lappend tree_nets [list [get_property $driver arrival_max_rise] $net]
-}
-set tree_nets [lsort -real -decreasing -index 0 [lsort -unique $tree_nets]]
-foreach flop [$block getInsts] {
-    if {![string match DFFASRHQN* [[$flop getMaster] getName]]} continue
-    if {[removal_slack $flop] >= $::env(HOLD_MARGIN)} continue
+# The latest of the taps (ordered from late to early) that gives the clear
+# pin its removal margin, or "" when none does; removal slack only grows with
+# an earlier clock. The flop's clock pin is left disconnected.
+proc latest_holding_tap {flop taps} {
     set clock_pin [$flop findITerm CLK]
-    set leaf [$clock_pin getNet]
-    set port [clock_port_of $leaf]
-    set own_arrival [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
-    set taps {}
-    foreach tap $tree_nets {
-        lassign $tap arrival net
-        if {$arrival < $own_arrival && [clock_is_free $net $port]} {
-            lappend taps $net
-        }
-    }
-    # latest tap that holds: taps run from late to early, and removal slack
-    # only grows with an earlier clock
     set low 0
     set high [expr {[llength $taps] - 1}]
     set chosen ""
@@ -203,6 +176,46 @@ foreach flop [$block getInsts] {
         }
     }
     $clock_pin disconnect
+    return $chosen
+}
+
+# Nets of the register tree with the arrival of their driver, latest first.
+proc clock_tree_nets {} {
+    set tree_nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            set net [[$inst findITerm Y] getNet]
+            if {[$net getSigType] ne "CLOCK"} continue
+        } else {
+            continue
+        }
+        set driver [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] 0]
+        if {$driver eq ""} continue
+        lappend tree_nets [list [get_property $driver arrival_max_rise] $net]
+    }
+    return [lsort -real -decreasing -index 0 [lsort -unique $tree_nets]]
+}
+set sync_leaves {}
+set tree_nets [clock_tree_nets]
+foreach flop [$block getInsts] {
+    if {![string match DFFASRHQN* [[$flop getMaster] getName]]} continue
+    if {[removal_slack $flop] >= $::env(HOLD_MARGIN)} continue
+    set clock_pin [$flop findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set port [clock_port_of $leaf]
+    set own_arrival [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
+    set taps {}
+    foreach tap $tree_nets {
+        lassign $tap arrival net
+        if {$arrival < $own_arrival && [clock_is_free $net $port]} {
+            lappend taps $net
+        }
+    }
+    set chosen [latest_holding_tap $flop $taps]
+    dict set sync_leaves [$flop getName] $leaf
     if {$chosen eq ""} {
         $clock_pin connect $leaf
         puts "[$flop getName]: no tap gives removal its margin"
@@ -215,6 +228,60 @@ foreach flop [$block getInsts] {
 # TIMING REPAIR
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# RESET SYNCHRONIZERS AFTER HOLD REPAIR
+# Hold repair delays the reset pin's net for a synchronizer that no tap
+# serves, and a buffer ahead of the shared input buffer delays the reset at
+# the other synchronizers too. In run r15 it put a hold buffer there for
+# capture_reg, after which release_n_reg, clocked 67 ps ahead of the mean for
+# removal, had 33.6 ps of removal slack at FF, and it led the mean by 65.5 ps
+# after routing against the port skew of 44.45 ps. Each synchronizer clocked
+# from a tap now moves to the latest net, up to its own leaf, that still
+# gives removal its margin, and timing is repaired again.
+set moved 0
+set tree_nets [clock_tree_nets]
+dict for {name leaf} $sync_leaves {
+    set flop [$block findInst $name]
+    set clock_pin [$flop findITerm CLK]
+    set current [$clock_pin getNet]
+    if {$current eq $leaf} continue
+    estimate_parasitics -placement
+    set own_arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    set port [clock_port_of $leaf]
+    set taps [list $leaf]
+    foreach tap $tree_nets {
+        lassign $tap arrival net
+        if {$net ne $leaf && $net ne $current && $arrival > $own_arrival && [clock_is_free $net $port]} {
+            lappend taps $net
+        }
+    }
+    set leaf_driver [lindex [get_pins -of_objects [get_nets [$leaf getName]] -filter "direction == output"] 0]
+    set leaf_arrival [get_property $leaf_driver arrival_max_rise]
+    set later {}
+    foreach net $taps {
+        if {$net eq $leaf} {
+            lappend later $net
+            continue
+        }
+        set driver [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] 0]
+        if {[get_property $driver arrival_max_rise] < $leaf_arrival} {
+            lappend later $net
+        }
+    }
+    set chosen [latest_holding_tap $flop $later]
+    if {$chosen eq ""} {
+        $clock_pin connect $current
+        puts "$name stays on [$current getName], removal slack [removal_slack $flop] ps"
+        continue
+    }
+    $clock_pin connect $chosen
+    incr moved
+    puts "$name moved to [$chosen getName], removal slack [removal_slack $flop] ps"
+}
+if {$moved} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 
 detailed_placement
 check_placement -verbose

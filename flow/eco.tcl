@@ -131,10 +131,66 @@ dict for {name net} $changed {
 puts "ECO: [dict size $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
 
-detailed_route \
-    -output_drc $::env(REPORT_DIR)/eco_drc.rpt \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) \
-    -verbose 1
+# PIN ACCESS FAULTS
+# On the route database of run r15 the router stopped in its second repair
+# pass with DRT-1231 (a pin without access point) on the scan input of a
+# flop that the ECO had not moved, whose net kept its old wires; padding the
+# new cells and running pin access again did not change that. When the
+# router stops so, the nets on the pins that it names lose their wires as
+# well and the router runs again, at most ECO_ACCESS_RETRIES times. The
+# pins are read from this stage's log, which the router's messages reach.
+proc access_fault_pins {log_file} {
+    set pins {}
+    if {![file readable $log_file]} {
+        return $pins
+    }
+    set channel [open $log_file r]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $channel
+    return [lsort -unique $pins]
+}
+set log_file $::env(STAGE_DIR)/eco.log
+set retried {}
+for {set attempt 0} {1} {incr attempt} {
+    if {![catch {
+        detailed_route \
+            -output_drc $::env(REPORT_DIR)/eco_drc.rpt \
+            -droute_end_iter $::env(ROUTE_ITERATIONS) \
+            -verbose 1
+    } message]} break
+    flush stdout
+    set pins {}
+    foreach pin [access_fault_pins $log_file] {
+        if {[lsearch -exact $retried $pin] < 0} {
+            lappend pins $pin
+        }
+    }
+    if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= $::env(ECO_ACCESS_RETRIES)} {
+        error "detailed routing stopped: $message"
+    }
+    foreach pin $pins {
+        lappend retried $pin
+        # The message gives the database's names, with their escapes.
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set iterm NULL
+        if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "detailed routing stopped on $pin, which is not a connected pin"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "ECO: $pin had no access point, [$net getName] loses its wires, routing again"
+    }
+}
 
 # CHECKPOINT
 write_db $::env(ECO_DB)

@@ -116,6 +116,9 @@ export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 8
 # The port skew limit is 44.45 ps; the synchronizers keep 6 ps of it.
 export SYNC_MAX_LEAD   = 38
+# Times the ECO's router runs again after stopping on a pin without access
+# point (DRT-1231), each time with the named pins' nets unrouted.
+export ECO_ACCESS_RETRIES = 3
 
 # FINISH
 # Plain fillers only: decap cells placed after routing can break spacing to

@@ -11,8 +11,8 @@ parser.add_argument("--bump-pitch", type=float, default=50.0)
 parser.add_argument("--pad", type=float, default=16.0)
 parser.add_argument("--point-step", type=float, default=1.8)
 parser.add_argument("--first", choices=["VDD", "VSS"], default="VSS", help="net of the westmost M9 strap")
-parser.add_argument("--vdd", type=float, nargs=2, default=[55.0, 20.0])
-parser.add_argument("--vss", type=float, nargs=2, default=[30.0, 45.0])
+parser.add_argument("--vdd", type=float, nargs=2, default=[55.0, 45.0])
+parser.add_argument("--vss", type=float, nargs=2, default=[30.0, 20.0])
 args = parser.parse_args()
 
 # M9 strap centres as pdngen lays them: the first net a quarter pitch into
