@@ -293,7 +293,7 @@ behaviour. With a model that drives the written word out in a write cycle,
 the read returns that ``rc_data`` word, and the bench runs ``workload`` and
 ``orders`` fail on the mutant.
 
-We aimed these bench phases at it, and they pass with and without the
+These bench phases are aimed at it, and they pass with and without the
 mutant:
 
 - ``orders``: four orders of 256 requests on both lists, then short orders

@@ -68,7 +68,7 @@ run. The chip can use MX or MY only if its floorplan accepts those edges
 and that IR run passes. The abstract LEF declares no ``SYMMETRY``.
 
 The margin between die and core holds no cells, and the signal wires cross
-it from the pins on M4 and M5. We ask for no halo beyond the outline. The
+it from the pins on M4 and M5. The block needs no halo beyond the outline. The
 macro was checked alone, so abutment with the chip's cells or with another
 copy has not been checked by the deck.
 

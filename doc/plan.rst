@@ -84,7 +84,7 @@ every basis row and piece of the N-point HEVC matrix (M = 256, 256, 327 and
 ``M^2 / 16 / 2^(s1+s2) * S``, a factor of 2, 1/2, 0.20395 and 0.05942. Each
 stage's rounding adds at most 1/2, and the first stage's error is scaled by the
 largest row sum of the second stage's basis (64 N) over 2^s2, another 1/2. The
-integer result therefore satisfies ``|C| <= factor * S + 1``. We round the
+integer result therefore satisfies ``|C| <= factor * S + 1``. The design rounds the
 factor up to a fraction with a small numerator:
 
 .. list-table::
@@ -632,6 +632,17 @@ that misses removal therefore takes its clock from the latest net of the
 register tree that gives removal 10 ps of margin. At the clock-tree stage
 this put the core synchronizers 30 ps ahead of the earliest other register,
 and the skew at 84 ps, against 54 ps for the registers alone.
+
+Hold repair can then delay the reset pin's net for a synchronizer that no
+tap serves, and a buffer ahead of the input buffer that feeds both core
+synchronizers delays the reset at the other one too. In run r15 that left
+``release_n_reg`` 67 ps ahead of the mean with 33.6 ps of removal slack at
+FF, beyond the port skew of 44.45 ps. So, after hold repair, each
+synchronizer clocked from a tap moves to the latest tree net, up to its own
+leaf, that still gives removal its margin, and timing is repaired again. On
+the same placement (run r16) the synchronizer then led the mean by 31.7 ps
+at the clock-tree stage, with 13.6 ps of removal slack at FF, and the clock
+skew fell from 101.3 to 65.7 ps (estimated parasitics).
 
 Timing margins
 ~~~~~~~~~~~~~~

@@ -4,8 +4,8 @@ Protocol models
 The back end hands each region from the residual stream to one of two
 decision-buffer halves, takes the controller's order for it into one of two
 issue lists, and returns one answer per request on the gate-mask stream. The
-region credit ties the two sides together. We checked this handoff with two
-Murphi models in model/murphi before the scoreboard RTL was written. Both are
+region credit ties the two sides together. This handoff is checked with two
+Murphi models in model/murphi, written before the scoreboard RTL. Both are
 built with rumur and run by ``make model`` (fragment model/murphi/model.mk),
 which fails when a model reports an error or does not finish in 300 s.
 
@@ -180,7 +180,7 @@ is closed, takes the next beats of that region into a free half.
 Planted bug
 -----------
 
-To see the checker fail, we freed a half when its order had issued without
+To see the checker fail, a half was freed when its order had issued without
 waiting for the region to close, in a copy of ``azb_handoff.m`` with no
 protocol errors allowed. The model stops after 775 states with "read of
 undefined value in half[h].written within rule generator: beat". The trace is

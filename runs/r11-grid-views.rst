@@ -89,8 +89,8 @@ The cross stacks (``SRAM_CROSS_STACKS = 1``) give each pin a stack under
 the other net's M9 straps too, in the columns that the first stacks take,
 so no new M5 or M7 column is blocked. They add 1,650 stacks, each with
 landing pads on M5, M6 and M7, and so change the routing over the SRAMs.
-With a setup margin of 7.9 ps we kept the routing of r10 and left them
-out. ``VSS.current.csv`` and ``VSS.voltage.csv`` of the probes are not
+With a setup margin of 7.9 ps the routing of r10 was kept and they were
+left out. ``VSS.current.csv`` and ``VSS.voltage.csv`` of the probes are not
 committed. ``r11-ir-vss.png`` shows the VSS drop at every cell terminal of
 the chosen probe, blue at none and red at 14 mV (2%).
 
