@@ -111,10 +111,10 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha256
 # ECO
 # The stage passes the routed database on unchanged when it meets timing.
 $(BUILD)/eco/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(ROUTE_SPEF) $(FUNC_SDC) flow/common.tcl flow/reports.tcl flow/eco.tcl,$(ECO_SETTINGS))
+	$(call stamp,$(ROUTE_DB) $(ROUTE_SPEF) $(FUNC_SDC) flow/common.tcl flow/reports.tcl flow/eco.tcl flow/eco_run.sh,$(ECO_SETTINGS))
 
 $(ECO_DB): $(BUILD)/eco/inputs.sha256
-	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,flow/eco_run.sh)
 
 # FINISH
 $(BUILD)/final/inputs.sha256: $(ECO_DB) FORCE

@@ -122,6 +122,29 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Pins on which an earlier attempt of this stage found no access point: their
+# nets are routed again as well.
+set access_file $::env(STAGE_DIR)/access_pins.txt
+set access_pins {}
+if {[file readable $access_file]} {
+    set channel [open $access_file r]
+    set access_pins [split [string trim [read $channel]] \n]
+    close $channel
+}
+foreach pin $access_pins {
+    # The router gives the database's names, with their escapes.
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "access_pins.txt names $pin, which is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "access_pins.txt names $pin, which is not a connected pin"
+    }
+    dict set changed [[$iterm getNet] getName] [$iterm getNet]
+    puts "ECO: $pin had no access point in an earlier attempt; [[$iterm getNet] getName] is routed again"
+}
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -132,13 +155,17 @@ puts "ECO: [dict size $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
 
 # PIN ACCESS FAULTS
-# On the route database of run r15 the router stopped in its second repair
-# pass with DRT-1231 (a pin without access point) on the scan input of a
-# flop that the ECO had not moved, whose net kept its old wires; padding the
-# new cells and running pin access again did not change that. When the
-# router stops so, the nets on the pins that it names lose their wires as
-# well and the router runs again, at most ECO_ACCESS_RETRIES times. The
-# pins are read from this stage's log, which the router's messages reach.
+# On the route databases of runs r15 and r16 the router stopped in its second
+# repair pass with DRT-1231 (a pin without access point) on the scan input
+# of a flop that the ECO had not touched, whose net kept its old wires. An
+# ECO router computes access points only for the pins of the nets that it
+# routes, and that pass ripped up the old net to clear markers beside it.
+# Padding the new cells, running pin access again, and destroying the net's
+# wires and routing again in the same session (r16, stuck at 189 markers)
+# did not serve. So the stage writes the pins that the router names to
+# access_pins.txt and exits with status 3; flow/eco_run.sh then runs the
+# stage again, which repeats the same repair and unroutes those pins' nets
+# with the others before routing.
 proc access_fault_pins {log_file} {
     set pins {}
     if {![file readable $log_file]} {
@@ -153,43 +180,22 @@ proc access_fault_pins {log_file} {
     close $channel
     return [lsort -unique $pins]
 }
-set log_file $::env(STAGE_DIR)/eco.log
-set retried {}
-for {set attempt 0} {1} {incr attempt} {
-    if {![catch {
-        detailed_route \
-            -output_drc $::env(REPORT_DIR)/eco_drc.rpt \
-            -droute_end_iter $::env(ROUTE_ITERATIONS) \
-            -verbose 1
-    } message]} break
+if {[catch {
+    detailed_route \
+        -output_drc $::env(REPORT_DIR)/eco_drc.rpt \
+        -droute_end_iter $::env(ROUTE_ITERATIONS) \
+        -verbose 1
+} message]} {
     flush stdout
-    set pins {}
-    foreach pin [access_fault_pins $log_file] {
-        if {[lsearch -exact $retried $pin] < 0} {
-            lappend pins $pin
-        }
-    }
-    if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= $::env(ECO_ACCESS_RETRIES)} {
+    set pins [lsort -unique [concat $access_pins [access_fault_pins $::env(STAGE_DIR)/eco.log]]]
+    if {![string match *DRT-1231* $message] || [llength $pins] == [llength $access_pins]} {
         error "detailed routing stopped: $message"
     }
-    foreach pin $pins {
-        lappend retried $pin
-        # The message gives the database's names, with their escapes.
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        set iterm NULL
-        if {$inst ne "NULL"} {
-            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-        }
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "detailed routing stopped on $pin, which is not a connected pin"
-        }
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "ECO: $pin had no access point, [$net getName] loses its wires, routing again"
-    }
+    set channel [open $access_file w]
+    puts $channel [join $pins \n]
+    close $channel
+    puts "ECO: pins without access point: $pins; the stage runs again"
+    exit 3
 }
 
 # CHECKPOINT

@@ -116,8 +116,8 @@ export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 8
 # The port skew limit is 44.45 ps; the synchronizers keep 6 ps of it.
 export SYNC_MAX_LEAD   = 38
-# Times the ECO's router runs again after stopping on a pin without access
-# point (DRT-1231), each time with the named pins' nets unrouted.
+# Times the ECO stage runs again after its router stops on a pin without access
+# point (DRT-1231), each time with the named pins' nets unrouted from the start.
 export ECO_ACCESS_RETRIES = 3
 
 # FINISH
