@@ -145,6 +145,17 @@ foreach pin $access_pins {
     dict set changed [[$iterm getNet] getName] [$iterm getNet]
     puts "ECO: $pin had no access point in an earlier attempt; [[$iterm getNet] getName] is routed again"
 }
+# The stage's last resort (flow/eco_run.sh): every signal and clock net is
+# unrouted and routed again on its global-route guides.
+set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) == 1}]
+if {$reroute_all} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+    puts "ECO: every net is routed again"
+}
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -188,7 +199,7 @@ if {[catch {
 } message]} {
     flush stdout
     set pins [lsort -unique [concat $access_pins [access_fault_pins $::env(STAGE_DIR)/eco.log]]]
-    if {![string match *DRT-1231* $message] || [llength $pins] == [llength $access_pins]} {
+    if {$reroute_all || ![string match *DRT-1231* $message] || [llength $pins] == [llength $access_pins]} {
         error "detailed routing stopped: $message"
     }
     set channel [open $access_file w]
@@ -196,6 +207,20 @@ if {[catch {
     close $channel
     puts "ECO: pins without access point: $pins; the stage runs again"
     exit 3
+}
+
+# A targeted attempt that ends with markers hands over to the last resort:
+# run r16's in-session retry stayed at 189 markers over the router's passes.
+set markers 0
+if {[file readable $::env(REPORT_DIR)/eco_drc.rpt]} {
+    set channel [open $::env(REPORT_DIR)/eco_drc.rpt r]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+puts "ECO: $markers markers after detailed routing"
+if {$markers > 0 && !$reroute_all} {
+    puts "ECO: markers left; the stage runs again with every net unrouted"
+    exit 4
 }
 
 # CHECKPOINT

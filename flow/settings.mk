@@ -118,7 +118,10 @@ export ECO_HOLD_MARGIN = 8
 export SYNC_MAX_LEAD   = 38
 # Times the ECO stage runs again after its router stops on a pin without access
 # point (DRT-1231), each time with the named pins' nets unrouted from the start.
-export ECO_ACCESS_RETRIES = 3
+# After that, or after an attempt that ends with markers, flow/eco_run.sh
+# routes every net again on its guides ('signoff help closing', asap7 at
+# 20,000 cells and more).
+export ECO_ACCESS_RETRIES = 1
 
 # FINISH
 # Plain fillers only: decap cells placed after routing can break spacing to
