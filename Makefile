@@ -129,7 +129,7 @@ $(FINAL_GDS): $(BUILD)/final/inputs.sha256
 # views, for hold at the chip, follow from the late ones. The SDC of
 # each mode is written in a session of its own too.
 $(BUILD)/views/inputs.sha256: $(FINAL_GDS) FORCE
-	$(call stamp,$(FINAL_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/common.tcl flow/views.tcl,$(FINAL_SETTINGS))
+	$(call stamp,$(FINAL_DB) $(FUNC_SDC) $(SHIFT_SDC) flow/common.tcl flow/views.tcl flow/view_slews.tcl,$(FINAL_SETTINGS))
 
 $(VIEWS_DIR)/azb_top.lef: $(BUILD)/views/inputs.sha256
 	@mkdir -p $(BUILD)/views_shift $(BUILD)/views_slow $(BUILD)/views_fast $(BUILD)/views_slow_early $(BUILD)/views_fast_early

@@ -31,9 +31,26 @@ set early [expr {[info exists ::env(VIEW_EARLY)] && $::env(VIEW_EARLY)}]
 
 # LIBERTY
 # One corner a session, and no driving cell on the inputs: the parent's own
-# drivers would otherwise be counted twice in every arc. The arcs then see a
-# sharp edge at every input pin, which makes an input behind a buffer chain
-# up to 9 ps faster than behind the SDC's BUFx4.
+# drivers would otherwise be counted twice in every arc. Each input keeps
+# the transition that the SDC's BUFx4 gives it in the routed netlist
+# (flow/view_slews.tcl, in a session of its own), since the writer's
+# constraint tables are scalars at the transition of the model's session.
+# With a sharp edge at every input pin, an input behind a buffer chain read
+# up to 10.1 ps faster than behind the SDC's BUFx4 (res_data[38], run r17).
+set slew_file $::env(STAGE_DIR)/input_slews.txt
+if {[catch {exec env SLEW_FILE=$slew_file openroad -no_init -no_splash -exit flow/view_slews.tcl >@ stdout 2>@ stderr} message]} {
+    puts "Error: flow/view_slews.tcl: $message"
+    exit 1
+}
+set transitions {}
+set source [open $slew_file]
+foreach line [split [string trim [read $source]] \n] {
+    lassign $line port rise_max fall_max rise_min fall_min
+    foreach {edge limit value} [list rise max $rise_max fall max $fall_max rise min $rise_min fall min $fall_min] {
+        lappend transitions "set_input_transition -$edge -$limit $value \[get_ports {$port}\]"
+    }
+}
+close $source
 set libs [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
 foreach lib [concat $libs $::env(MACRO_LIBS)] {
     read_liberty $lib
@@ -48,6 +65,7 @@ if {$early} {
     regsub -all -line {^set_(false_path|max_delay|min_delay|multicycle_path) .*$} $constraints {} constraints
     set corner ${corner}_early
 }
+append constraints "\n# Input transitions under the SDC's drive (flow/view_slews.tcl)\n" [join $transitions \n] "\n"
 set model_sdc $views/azb_top_model_$corner.sdc
 set output [open $model_sdc w]
 puts $output $constraints

@@ -24,8 +24,11 @@ proc need_file {path} {
 # compared in that mode. A difference in slack at a port beyond the tolerance
 # fails, with the derates of both views set to 1. The model is written
 # without the derates, so the difference with them is reported only. The
-# tolerance covers the sharp input edge that the model assumes, against the
-# SDC's BUFx4 on the netlist side (up to 9 ps on the routed design).
+# tolerance covers what the model's scalar constraints leave out: the
+# driver's delay, which the model omits by design, and the spread of a
+# port's transition over its loads. With a sharp edge at every data input
+# (the views up to run r17) that reached 10.07 ps at res_data[38] in r17;
+# the views now take each input's transition under the SDC's BUFx4.
 set views [setting VIEWS_DIR]
 set corner [setting VIEW_CORNER]
 set side [setting CHECK_SIDE]
