@@ -254,8 +254,11 @@ Bench runs are named by their ``+test=`` plusarg in design.json.
      - Each enable is the SRAM's ``ce``, which comes from registers
        (``wr_en``, ``read_ce``, ``list_ce_q``) through at most one OR gate,
        so no enable is computed early.
-     - timing at the route stage of run r15 (setup +7.38 ps at SS); the
-       sign-off ``slack`` check has not run on this RTL
+     - timing at the route stage of runs r15 and r16 (setup +7.38 and
+       +7.85 ps at SS); the sign-off ``slack`` check of run r17: every setup
+       check passes in both modes at SS, TT and FF, worst +6.89 ps at SS on
+       a path inside lane 1, so each gate's enable holds at least that (its
+       own slack was not read out)
    * - R4-3
      - The wrapper's x2 clock gate drives the SRAM clock pin (25 fF) about
        60 ps behind the registers beside it, which put the SRAM pins at
@@ -264,8 +267,9 @@ Bench runs are named by their ``+test=`` plusarg in design.json.
      - The flow swaps each SRAM's gate for the x5 SLVT gate of the same
        function and hangs it on the input net of the nearest leaf buffer
        (``flow/cts.tcl``).
-     - ``check-clock`` at the clock-tree stage, run r15; not yet on a
-       final database
+     - ``check-clock`` at the clock-tree stage, run r15; ``check-clock`` on
+       the final database of run r17: SRAM pins 312.9 to 320.2 ps at SS
+       against 350 ps, skew 77.1 ps with every sink against 80 ps
    * - R4-4
      - In scan shift the test enable holds every SRAM clock on, so the
        SRAMs are clocked with the functional ``ce`` while the chains shift.

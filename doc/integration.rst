@@ -8,22 +8,21 @@ the same GDS, with the same orientation, bump alignment and timing views.
 The ports and what is seen at them are specified in doc/interface.rst, and
 the floorplan, clocking and power grid are derived in doc/plan.rst.
 
-The block is signed off in release 1.2. Every sign-off check of the release
-run (r14, commit a38b972) passes, and so do the project's own checks. The
-sign-off covers R0 at the bump alignment under "Power" only.
-
-These notes describe release 1.2. The release 1.3 change on main, which
-clocks each SRAM through a clock gate enabled by its access, is not signed
-off (run r15), and nothing below changes with it until it is, except where
-a figure names r15.
+These notes describe release 1.3, which clocks each SRAM through a clock
+gate enabled by its access. Its release run r18 (commit e257641) had not ended when
+this was written; run r17 gave SIGNOFF OPEN on the record row alone, which
+the release commit records. The sign-off covers R0 at
+one bump alignment inside the window under "Power" only. Release 1.2
+(run r14, commit a38b972) was signed off before it; its figures stand below
+where a row names r14 and the item did not change.
 
 Figures
 -------
 
 Each figure names the run that measured it, and the measured figures stand
-in tables so that they can be updated after each run. The release run r14
-rebuilt the layout of r12 byte for byte, so figures that r12 measured on
-that layout stand for r14 too. A figure marked
+in tables so that they can be updated after each run. Run r17 built
+release 1.3 from an empty folder, and the release run r18 rebuilt it from
+the release commit (r18 had not ended when this was written). A figure marked
 "estimate" rests on the SRAM views (``fakeram_256x64`` and
 ``fakeram7_256x32``), whose Liberty is typical only and whose power is the
 view's own. That covers every slack, clock arrival, power and IR figure,
@@ -50,7 +49,7 @@ Outline and placement
      - 2.16 um on every side
      - frozen outline
    * - utilization
-     - 53.0% at the floorplan, 61.5% after routing
+     - 53.0% at the floorplan; 61.5% after routing in release 1.2
      - r01, r14
    * - SRAMs inside
      - four ``fakeram_256x64``, two ``fakeram7_256x32``
@@ -179,50 +178,76 @@ a 50 um square grid, and 16 um pads. The block carries the whole drop from
 the bumps to the cells, so the specification's 2% per rail is spent inside
 the macro, and the chip's drop ahead of the bumps is its own.
 
-Placement rule for all eight copies:
+Placement rule for all eight copies (release 1.3):
 
 - Each copy is placed in R0 so that, in the macro's own frame, chip VDD bump
-  centres fall at x = 55, 105 and 155 um, and VSS bump centres 25 um further
-  in x and y, as the checkerboard gives. The y phase of the bump grid is
-  free.
-- This fixes every copy's x origin to one phase of the bump grid. Copies in
-  a row step by a multiple of 50 um, so they are at least 200 um apart.
-  Copies in a column may stand at any pitch, abutted too.
-- A copy at another x phase is outside the sign-off, and drops up to 4.55%
-  on VDD.
+  centres fall at an x phase of 3.0 to 5.0 um (x = 53 to 55, 103 to 105 and
+  153 to 155 um) and a y phase of 20 to 45 um, with VSS bump centres 25 um
+  further in x and y, as the checkerboard gives.
+- Copies in a row therefore step by a multiple of 50 um, plus at most 2 um,
+  and stand at least 200 um apart; copies in a column step by a multiple of
+  50 um, plus at most 25 um.
+- A copy outside the window is outside the sign-off. Just past its x edge
+  (5.5 um) VDD reaches 2.22%, and at y phases of 0 to 7.5 um 2.36%.
 
-The sign-off charges each SRAM the power of its view, about 3.2 mW at
-889 ps, which is more than the specification's 1.5 mW per decision buffer
-and 0.8 mW per issue list. ``[power]`` feeds at the worst alignment that
-the rule allows of those swept, VDD bumps at y = 20, 70 and 120 um.
+The sign-off charges each SRAM its workload power from its view (about
+1.3 mW with gated clocks), and ``make check-ir-share`` adds the rest up to
+the specification's 1.5 mW per decision buffer and 0.8 mW per issue list.
+``[power]`` feeds at the window's worst VDD alignment among those swept,
+VDD bumps at (55, 45) um.
 
-Static IR drop over the bump period (run r13, on the r12 layout, which is
-release 1.2's byte for byte (run r14), SRAMs at
-their views' power, estimates; ``make ir-sweep``, 51 alignments):
+Release 1.2, whose SRAMs drew their views' 3.2 mW, allowed only x = 55,
+105 and 155 um with a free y phase, and dropped up to 4.55% on VDD at other
+x phases (run r13, 51 alignments).
+
+Release 1.3 bump window
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Static IR drop of release 1.3, SRAMs at their workload power, estimates
+(``make ir-sweep`` on the route database of run r17, 28 alignments,
+``runs/r17-sweep-window.rst``; sign-off and ``check-ir-share`` on r17's
+final database):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - VDD bump x phase
-     - VDD, over y phases 0 to 40 um
-     - VSS, over the same
-   * - 5 um, the rule
-     - 1.65% to 1.87%
-     - 1.77% to 1.89%
-   * - 0 and 2.5 um
-     - 1.43% to 1.93%
-     - 1.92% to 2.09%
-   * - 10 to 40 um
-     - 2.68% to 4.55%
-     - 1.46% to 2.30%
+   * - VDD bump phase (x, y), um
+     - VDD
+     - VSS
+   * - x 5.0, y 20 to 45, 2.5 um steps
+     - 1.48% (y 30) to 1.89% (y 45)
+     - 0.96% (y 40) to 1.30% (y 32.5)
+   * - x 4.5, y 20 to 45, 2.5 um steps
+     - 1.48% (y 30) to 1.88% (y 45)
+     - 1.03% (y 40) to 1.25% (y 32.5)
+   * - y 45, x 3.0 to 4.0, 0.5 um steps
+     - 1.88% at each
+     - 1.10% at each
+   * - sign-off, (5, 45)
+     - 1.69%
+     - 1.11%
+   * - specified SRAM power (``check-ir-share``), (5, 45) and (5, 32.5)
+     - 1.70% and 1.37%
+     - 1.11% and 1.27%
+   * - outside: x 5.5, y 45
+     - 2.22% (eastern VDD pad column off the die)
+     - 1.15%
+   * - outside: x 5.0, y 17.5 and 47.5
+     - 1.93% and 1.97%
+     - 1.10%
 
-The worst point of both rails is issue list 1's SRAM, in the north-east
-corner: at most x phases no whole VDD pad lies near it, and the cells around
-it drop 16 mV on VDD at the worst alignment before the list's own share.
-``make check-ir-share`` gives the drop with the specification's SRAM power,
-by superposition from two more IR runs on the same database: 1.77% on VDD
-and 1.35% on VSS at the sign-off alignment (run r13).
+The sweep reads the route database. On the final database, which differs
+by the ECO's 111 cells and the fill, the sign-off at (5, 45) reads 1.69%
+(11.9 mV) at the same worst node as the sweep's 1.89% (13.2 mV),
+``g_lane[0].u_buffer/hold11848``; the cause of the 0.2 points was not
+looked into, and the sweep's higher figures stand. The
+drop changes with x only where an M9 strap crosses a pad's edge, which
+happens every 2 um (x phases of 0.66 um plus a multiple of 2), so the window
+holds two cases, x 3.0 to 4.66 um and 4.66 to 5.0 um, taken at x 4.5 and
+5.0 um over the whole y range. Not run: x 3.0 to 4.0 um away from y 45 um.
+At y phases of 0 to 7.5 um the southern row of VDD pads lies partly off the
+die, and VDD reached 2.08% to 2.36% (run r15).
 
 Clocks
 ------
@@ -244,34 +269,34 @@ no phase relation between the two clocks.
      - run
      - basis
    * - ``clk`` insertion at SS
-     - 247.1 to 299.1 ps
+     - 243.0 to 320.2 ps (SRAM pins 312.9 to 320.2 ps)
      - at most 350 ps
-     - r14
+     - r17
      - estimate
    * - ``clk`` insertion at FF
-     - 161.1 to 197.8 ps
+     - 159.7 to 207.9 ps
      -
-     - r14
+     - r17
      - estimate
    * - ``clk`` skew at SS
-     - 52.0 ps
+     - 77.1 ps
      - at most 80 ps
-     - r14
+     - r17
      - estimate
    * - ``clk`` skew at FF
-     - 36.6 ps
+     - 48.2 ps
      -
-     - r14
+     - r17
      - estimate
    * - port skew at SS (port registers from the mean)
-     - 24.2 ps
+     - 32.3 ps (``u_core_reset/release_n_reg``)
      - at most 44.45 ps
-     - r14
+     - r17
      - estimate
    * - mean arrival at SS, as the port budgets use it
-     - 255.3 ps
+     - 259.6 ps
      -
-     - r14
+     - r17
      - estimate
    * - ``ring_clk`` insertion and skew
      - reported only
@@ -399,14 +424,15 @@ in and out in shift.
    * - 0 to 15 (``scan_in[15:0]``, ``scan_out[15:0]``)
      - ``clk``
      - 466 flops, 467 in chain 15
-     - r14
+     - r17
    * - 16 (``scan_in[16]``, ``scan_out[16]``)
      - ``ring_clk``
      - 146 flops
-     - r14
+     - r17
 
-All 17 chains shift through in simulation on the final netlist
-(``make check-scan``, r14). Only ``func`` and shift are timed. Capture
+All 17 chains shift through in simulation of the placed netlist, which
+holds the chains as the scan stage stitched them (``make check-scan``,
+r17). Only ``func`` and shift are timed. Capture
 (``scan_en`` low, ``test_mode`` high) is not a timed mode.
 
 Timing margins
@@ -426,24 +452,24 @@ therefore left hold 8 ps past zero at FF.
      - run
      - basis
    * - setup, ``func``, SS
-     - +7.9 ps
-     - r14
+     - +6.9 ps
+     - r17
      - estimate
    * - setup, ``func``, TT / FF
-     - +114.2 / +164.8 ps
-     - r14
+     - +119.2 / +170.5 ps
+     - r17
      - estimate
    * - setup, shift, SS
-     - +608.6 ps
-     - r14
+     - +1,872.5 ps
+     - r17
      - estimate
    * - hold, ``func`` and shift, SS / TT / FF
-     - +21.7 / +13.1 / +7.9 ps
-     - r14
+     - +20.7 / +14.4 / +7.4 ps
+     - r17
      - estimate
    * - TNS, every mode and corner
      - 0
-     - r14
+     - r17
      - estimate
 
 These slacks include 25 ps setup and 8 ps hold uncertainty on ``clk``,
@@ -548,11 +574,14 @@ The late views hold the longest path in each clock-to-output arc, since
 ones with every output table rewritten from the shortest path: the arrival
 from the clock edge at the port, or the delay from the reset port, at each
 load of the table, and the fastest transition at the port. The input arcs
-are the late views' own. ``make check-views`` holds each pair to the routed
+are the late views' own, written with each data input's transition under
+the SDC's ``BUFx4`` (the clock pins with a sharp edge) and without the
+driver's delay, which is the chip's. ``make check-views`` holds each pair to the routed
 netlist and SPEF under the ``func`` SDC, port group by port group, within
 10 ps: input setup and hold and the latest output times from the late
 view, the earliest output times from the early view. The largest
-differences, Liberty minus netlist in slack, run r14:
+differences, Liberty minus netlist in slack, run r17 (views of commit
+247dee2):
 
 .. list-table::
    :header-rows: 1
@@ -562,17 +591,17 @@ differences, Liberty minus netlist in slack, run r14:
      - SS
      - FF
    * - input setup
-     - +9.1 ps (``res_data[642]``)
-     - +6.2 ps (``rc_data[31]``)
+     - -4.5 ps (``ring_rst_n``)
+     - +3.8 ps (``res_qp[1]``)
    * - input hold
-     - -7.4 ps (``res_data[95]``)
-     - -5.8 ps (``rc_data[0]``)
+     - +5.2 ps (``scan_in[16]``)
+     - -3.4 ps (``res_first``)
    * - latest output time (late view)
-     - +5.3 ps (``ring_out_data[20]``)
-     - -2.3 ps (``gm_data[44]``)
+     - +5.3 ps (``scan_out[16]``)
+     - -2.7 ps (``gm_data[218]``)
    * - earliest output time (early view)
-     - -4.8 ps (``ring_out_data[20]``)
-     - +3.0 ps (``gm_valid``)
+     - -4.8 ps (``scan_out[16]``)
+     - +3.5 ps (``res_credit``)
 
 The specification and the reference model go with the views: doc/plan.rst,
 doc/interface.rst and ``model/azb_ref_pkg.sv``.
@@ -580,13 +609,14 @@ doc/interface.rst and ``model/azb_ref_pkg.sv``.
 Open items
 ----------
 
-- Only VDD bumps at x = 55, 105 and 155 um of the die, and R0, hold 2%.
-  At other x phases issue list 1 drops up to 4.55% on VDD and 2.30% on VSS
-  (table under "Power", run r13). Other orientations need their own IR
-  sweep.
+- Only VDD bumps inside the window (x phase 3.0 to 5.0 um, y phase 20 to
+  45 um) and R0 hold 2% as measured (section "Release 1.3 bump window").
+  x 3.0 to 4.0 um was swept at y 45 um only. Other orientations need their
+  own IR sweep.
 - Detailed routing stops after 13 passes, because the router's
   stubborn-tile pass needed more than the machine's 47 GB twice. Runs r06,
-  r07, r08, r10, r12 and r14 reached 0 markers within them.
+  r07, r08, r10, r12, r14, r15, r16 and r17 reached 0 markers within them
+  at the route stage.
 - The deck checks 45 of the die's 221 windows in each run. Eight more draws
   on the release layout passed, and the nine reached 153 windows (run r14).
   The other 68 were not checked, nor was abutment with the chip.
@@ -594,9 +624,9 @@ Open items
   an entry that has just been read and that the next order rewrites before
   reading, so no port shows it.
 - Mutant 30 (bit 8 of a partial sum of lane 1's QP quotient stuck at 0) is
-  equivalent by arithmetic (doc/design_review.rst, "Surviving mutants"),
-  but the check's equivalence proof does not finish in its time, so it
-  counts as a survivor.
+  equivalent by arithmetic (doc/design_review.rst, "Surviving mutants").
+  The check's equivalence proof did not finish in its time in r14 and did
+  in r17, which counted it equivalent.
 - A dropped region is recognised only while the order being served is fewer
   than 128 regions behind the stream. Past 256 dropped regions an order can
   be served with a later region's records. This needs 256 regions started

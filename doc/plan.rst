@@ -604,8 +604,24 @@ alignment (at most 1.66%), and issue list 1 is no longer the worst node.
 VDD misses at y phases of 0 to 7.5 um (up to 2.36%), where the southern row
 of VDD pads lies partly off the die and the cells around lane 0's decision
 buffer reach a pad 50 um to the north, and at x phase 10 um with y 30 to
-40 um (up to 2.08%). The rule for release 1.3 will be set on its final
-database.
+40 um (up to 2.08%).
+
+Release 1.3 therefore allows a window: VDD bumps at x phase 3.0 to 5.0 um
+and y phase 20 to 45 um (doc/integration.rst, "Release 1.3 bump window").
+The upper x edge is the eastern pad column: past 5.3 um its pads leave the
+die, and VDD reads 2.22% at x 5.5 and 6.0 um (y 45 um). The y window keeps
+two rows of VDD pads on the die, the southern one whole: below 8 um it
+leaves, and above 17.3 um the northern third row is gone, which raised
+VDD to 1.93% at 17.5 um. Between 20 and 45 um VDD reads 1.48% to 1.88% and
+VSS 0.96% to 1.30% at x 5 um, with the highest VDD drop at y 45 um, where
+``[power]`` now feeds. The window was chosen on r15's route database and
+swept again on the release layout (run r17, route database, 25 alignments
+inside it at x 3.0 to 5.0 um in 0.5 um steps and y 20 to 45 um in 2.5 um
+steps at x 4.5 and 5.0 um): VDD 1.48% to 1.89%, VSS 0.96% to 1.30%, and
+x 5.5 um again 2.22%. At the VSS worst alignment, (5, 32.5) um, ``make
+check-ir-share`` gives 1.37% and 1.27% with the specified SRAM power on
+the final database. Not every alignment passes, so the rule stays, as a
+window with its x edge measured at 5.0 um (pass) and 5.5 um (miss).
 
 Clock
 ~~~~~
@@ -642,7 +658,10 @@ synchronizer clocked from a tap moves to the latest tree net, up to its own
 leaf, that still gives removal its margin, and timing is repaired again. On
 the same placement (run r16) the synchronizer then led the mean by 31.7 ps
 at the clock-tree stage, with 13.6 ps of removal slack at FF, and the clock
-skew fell from 101.3 to 65.7 ps (estimated parasitics).
+skew fell from 101.3 to 65.7 ps (estimated parasitics). On the final
+database of run r17 it leads the mean by 32.3 ps at SS, and the clock
+skew is 77.1 ps, set by it and by the SRAM clock pins behind their gates
+(``check-clock``).
 
 Timing margins
 ~~~~~~~~~~~~~~
@@ -680,8 +699,11 @@ Release 1.3 changed the RTL once after the freeze. Each SRAM wrapper
 the views charge on every edge, while the workload accesses each SRAM in 37%
 of its cycles (duty table of run r15). No other module changed, and the
 bench, its workload and the reference model are unchanged. On the routed
-database of run r15 the workload power is 34.07 mW. The change is not
-signed off yet, because that run stopped in the ECO stage.
+database of run r15 the workload power was 34.07 mW, and the sign-off of
+run r17 reads 34.09 mW on the final database (runs/r17-release.rst).
+Runs r15 and r16 stopped in the ECO stage, on faults of the flow rather
+than of the RTL; the release run r18 at commit e257641 had not ended
+when this was written.
 
 The outline is frozen with it: core 158.976 x 120.960 um and die 163.296 x
 125.280 um (20,458 um2), 53.0% at the floorplan. ``CORE_SIZE`` in

@@ -169,3 +169,23 @@ typical only.
      - 0 router markers (route stage); no GDS
      - 11,794 (with macros, route stage)
      - r15-release.rst
+   * - r16
+     - 524837c, b02aa7a
+     - release 1.3: reset synchronizer re-tapped after hold repair, clean rebuild to detailed route, ECO stopped on the same pin and stayed at 189 markers after routing again in the same session; ECO rerun with the pin's net unrouted from the start (r16b); bump window from IR runs on r15's route database
+     - +7.9 (route)
+     - 0
+     - +0.8 (FF, route, before the ECO)
+     - 0
+     - 0 router markers (route stage); ECO: 189 markers (r16), r16b cut off by a machine shutdown in its second attempt
+     - not recorded (build folders lost with the machine)
+     - r16-release.rst
+   * - r17
+     - 594d2e7, 247dee2, e257641
+     - release 1.3: clean rebuild to GDS and views; ECO routed clean on its retry; SIGNOFF OPEN on the record row alone and ``check-views`` 0.07 ps over, fixed in the views (247dee2) and checked on the same build; figures recorded; IR sweep of the bump window (route database)
+     - +6.9
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 router markers, 0 deck markers beyond stock rules
+     - 8,200 (cells, sign-off)
+     - r17-release.rst
