@@ -9,9 +9,9 @@ The ports and what is seen at them are specified in doc/interface.rst, and
 the floorplan, clocking and power grid are derived in doc/plan.rst.
 
 These notes describe release 1.3, which clocks each SRAM through a clock
-gate enabled by its access. Its release run r18 (commit e257641) had not ended when
-this was written; run r17 gave SIGNOFF OPEN on the record row alone, which
-the release commit records. The sign-off covers R0 at
+gate enabled by its access. It is signed off: the release run r18 (commit e257641)
+gave SIGNOFF PASS with every own check passing, and ``--release`` passed
+on the same build (SIGNOFF PASS (28 passed, six not applicable)). The sign-off covers R0 at
 one bump alignment inside the window under "Power" only. Release 1.2
 (run r14, commit a38b972) was signed off before it; its figures stand below
 where a row names r14 and the item did not change.
@@ -22,7 +22,7 @@ Figures
 Each figure names the run that measured it, and the measured figures stand
 in tables so that they can be updated after each run. Run r17 built
 release 1.3 from an empty folder, and the release run r18 rebuilt it from
-the release commit (r18 had not ended when this was written). A figure marked
+the release commit with the same final database and figures. A figure marked
 "estimate" rests on the SRAM views (``fakeram_256x64`` and
 ``fakeram7_256x32``), whose Liberty is typical only and whose power is the
 view's own. That covers every slack, clock arrival, power and IR figure,
@@ -617,9 +617,9 @@ Open items
   stubborn-tile pass needed more than the machine's 47 GB twice. Runs r06,
   r07, r08, r10, r12, r14, r15, r16 and r17 reached 0 markers within them
   at the route stage.
-- The deck checks 45 of the die's 221 windows in each run. Eight more draws
-  on the release layout passed, and the nine reached 153 windows (run r14).
-  The other 68 were not checked, nor was abutment with the chip.
+- The deck checks 45 of the die's 221 windows in each run. Four more draws
+  on the release 1.3 layout passed, and the five reached 133 windows (run
+  r17). The other 88 were not checked, nor was abutment with the chip.
 - Mutant 16 (issue list 1 write enable stuck at 1) survives. It writes only
   an entry that has just been read and that the next order rewrites before
   reading, so no port shows it.

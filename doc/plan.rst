@@ -702,8 +702,8 @@ bench, its workload and the reference model are unchanged. On the routed
 database of run r15 the workload power was 34.07 mW, and the sign-off of
 run r17 reads 34.09 mW on the final database (runs/r17-release.rst).
 Runs r15 and r16 stopped in the ECO stage, on faults of the flow rather
-than of the RTL; the release run r18 at commit e257641 had not ended
-when this was written.
+than of the RTL; the release run r18 at commit e257641 signed it off
+(SIGNOFF PASS).
 
 The outline is frozen with it: core 158.976 x 120.960 um and die 163.296 x
 125.280 um (20,458 um2), 53.0% at the floorplan. ``CORE_SIZE`` in

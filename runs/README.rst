@@ -189,3 +189,13 @@ typical only.
      - 0 router markers, 0 deck markers beyond stock rules
      - 8,200 (cells, sign-off)
      - r17-release.rst
+   * - r18
+     - e257641
+     - release run of release 1.3: fresh clone, empty build folder, ``make signoff`` (SIGNOFF PASS, every own check, exit 0) and ``--release``; the same final database as r17
+     - +6.9
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 router markers, 0 deck markers beyond stock rules
+     - 8,200 (cells, sign-off)
+     - r17-release.rst

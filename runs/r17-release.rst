@@ -394,9 +394,92 @@ die's 221 windows; 18,820 markers lie in 18 rules that stock blocks break
 too and are not judged, and no other marker. LVS (metal traced to the
 cells' pins): pass.
 
+More deck draws
+---------------
+
+Four more draws (``signoff run signoff/azb.toml --only drc --seed N``,
+N = 2 to 5, each with its own ``--out``, two threads) ran on r17's final
+GDS, beside the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - verdict
+     - stock markers (not judged)
+     - time (s)
+   * - 2
+     - PASS, 3 of 3 items
+     - 18,840
+     - 813
+   * - 3
+     - PASS
+     - 18,939
+     - 821
+   * - 4
+     - PASS
+     - 19,323
+     - 779
+   * - 5
+     - PASS
+     - 19,199
+     - 761
+
+With the sign-off's own draw they reached 133 of the die's 221 windows
+(``scripts/drc_windows.py``). The other 88 were not checked.
+
 Release run (r18)
 -----------------
 
 ``make signoff`` from a fresh clone of the release commit e257641 with a
-new, empty build folder, at 12 threads, started at 09:28 UTC. It had not
-ended when this was written.
+new, empty build folder, at 12 threads (09:28 UTC), with CI's command and
+the deck draws above running beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - peak memory (GB)
+   * - synth
+     - 63
+     - 0.4
+   * - floorplan
+     - 48
+     - 1.0
+   * - scan
+     - 194
+     - 1.0
+   * - place
+     - 101
+     - 1.0
+   * - cts
+     - 552
+     - 1.4
+   * - route
+     - 1,676
+     - 21.1
+   * - eco (two attempts, as in r17)
+     - 2,286
+     - 21.6
+   * - final
+     - 14
+     - 0.8
+   * - views (six sessions)
+     - 426
+     - 1.2
+   * - whole ``make signoff``
+     - 7,180 (1:59:40)
+     - 21.6
+
+The clock-tree, route and final databases are byte for byte r17's (the
+GDS differs only in its header's date), and the ECO took the same two
+attempts (0 markers). ``signoff run signoff/azb.toml``: ``SIGNOFF PASS
+azb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+faults``, with ``record`` 17 of 17 against the figures recorded from r17.
+Every own check passed (``check-xsim``, ``check-scan``, ``check-clock``,
+``check-vt``, ``check-fanout``, ``check-views``, ``check-ir-share`` and
+the three bad-input sets), and ``make`` exited 0. Every figure above
+came out the same.
+
+``signoff run signoff/azb.toml --release`` on the same build: SIGNOFF PASS (28 passed, six not applicable).
