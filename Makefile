@@ -169,7 +169,7 @@ power-split:
 # The whole build to the views, the sign-off command, and the project's own
 # checks, which run even when sign-off fails. The sub-make sits in a variable
 # so that a dry run does not start the sign-off command.
-own_checks = $(MAKE) -k check-xsim check-scan check-clock check-vt check-fanout check-views check-bad-inputs check-bad-clock check-bad-views check-ir-share check-bad-ir-share
+own_checks = $(MAKE) -k check-xsim check-reset-cones check-bad-reset-cones check-scan check-clock check-vt check-fanout check-views check-bad-inputs check-bad-clock check-bad-views check-ir-share check-bad-ir-share
 
 signoff: views
 	status=0; \
@@ -188,7 +188,7 @@ early: $(PLACE_DB)
 # The flow runs through global placement, where the chains are stitched, and
 # on through legalization, so that the checks see every cell on a site. The
 # own checks then run once more on broken copies, and must fail.
-ci-flow: check-floorplan early check-bad-inputs check-bad-ir-sweep
+ci-flow: check-reset-cones check-bad-reset-cones check-floorplan early check-bad-inputs check-bad-ir-sweep
 
 ci:
 	signoff run signoff/azb.toml --only lock,design,bench,coverage,mutants

@@ -107,5 +107,5 @@ set_max_delay 1778 -ignore_clock_latency -fall_from [get_ports rst_n] -through $
 set_false_path -hold -fall_from [get_ports rst_n] -through $reset_clears -to [get_ports {res_credit rc_ready gm_valid}]
 
 # The same holds for ring_rst_n and ring_out_valid on the ring clock.
-set_max_delay 8000 -ignore_clock_latency -fall_from [get_ports ring_rst_n] -through $reset_clears -to [get_ports ring_out_valid]
+set_max_delay 7200 -ignore_clock_latency -fall_from [get_ports ring_rst_n] -through $reset_clears -to [get_ports ring_out_valid]
 set_false_path -hold -fall_from [get_ports ring_rst_n] -through $reset_clears -to [get_ports ring_out_valid]

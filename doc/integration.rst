@@ -355,7 +355,7 @@ Every input is modelled as driven by a ``BUFx4_ASAP7_75t_L`` and every port
 carries 4 fF. The only reset exception is the asserting edge: the fall of
 ``rst_n`` reaches ``res_credit``, ``rc_ready`` and ``gm_valid`` through the
 synchronizer's clear within 1778 ps, and the fall of ``ring_rst_n`` reaches
-``ring_out_valid`` within 8000 ps. Both are in the SDC and must stay in the
+``ring_out_valid`` within 7200 ps. Both are in the SDC and must stay in the
 chip's constraints.
 
 Resets

@@ -63,7 +63,11 @@ module azb_ring_node #(
   assign index = in_data[23:20];
   assign data = in_data[8:0];
 
-  assign access = in_valid & ~ring_rst & (op == OP_WRITE || op == OP_READ) & (hop == 6'd0);
+  // The ring reset stays out of the decode. It asserts between clock edges,
+  // and in the decode it would reach the enables of the held bank and of
+  // out_data, which have no reset, so that a bank could load in part. The
+  // registers with a reset are cleared by it directly.
+  assign access = in_valid & (op == OP_WRITE || op == OP_READ) & (hop == 6'd0);
   assign write = access & (op == OP_WRITE);
   assign commit_write = write & (index == INDEX_COMMIT);
 

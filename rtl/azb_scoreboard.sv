@@ -53,6 +53,12 @@ module azb_scoreboard
   localparam int HEAD_BITS = TAG_BITS + LANES + 1 + ENTRY_BITS + 1;
   localparam int BEAT_WORD_BITS = TAG_BITS + LANES + 1 + RECORD_BITS * LANES;
 
+  // Once the oldest order is 130 regions behind, only the two orders held in
+  // the halves can still be answered, since every later one has a dropped
+  // region at least 128 regions back. Region numbers wrap beyond that, so
+  // the state is kept until a reset instead of being compared again.
+  localparam int FAR_GAP = 130;
+
   // REGION HANDOFF STATE
   logic [REGION_BITS-1:0] region_count;           // regions started since reset
   logic [1:0]             held;
@@ -61,6 +67,8 @@ module azb_scoreboard
   logic [1:0]             closed;                 // region closed and every block written
   logic [1:0]             half_held;              // half h holds the region of its order
   logic [1:0]             half_dropped;           // the region of its order started without it
+  logic [1:0]             held_late;              // loaded 128 or more regions after the oldest order
+  logic                   far_behind;             // oldest order fell FAR_GAP regions behind the stream
 
   // ISSUE LIST STATE
   logic [COUNT_BITS-1:0]  list_length [2];
@@ -71,6 +79,7 @@ module azb_scoreboard
   logic                   drain_pending;
   logic [TAG_BITS-1:0]    drain_tag;
   logic [LANES-1:0]       drain_lanes;
+  logic [2:0]             occupancy;              // output queue and read path
 
   // ORDER POINTERS
   // Order retire_order is the oldest one not yet retired. The prefetch works
@@ -104,10 +113,16 @@ module azb_scoreboard
   end
 
   // REGION TRACKING
+  logic [REGION_BITS-1:0] order_gap;
+
+  assign order_gap = region_count - retire_order;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       region_count <= '0;
       held <= '0;
+      held_late <= '0;
+      far_behind <= 1'b0;
       closed <= '0;
       for (int h = 0; h < 2; h++) begin
         written[h] <= '0;
@@ -115,6 +130,9 @@ module azb_scoreboard
     end else begin
       if (region_start) begin
         region_count <= region_count + REGION_BITS'(1);
+      end
+      if (order_gap == REGION_BITS'(FAR_GAP)) begin
+        far_behind <= 1'b1;
       end
       for (int h = 0; h < 2; h++) begin
         if (retire && half_held[h] && retire_list == 1'(h)) begin
@@ -124,6 +142,7 @@ module azb_scoreboard
         end else begin
           if (region_load && region_count[0] == 1'(h)) begin
             held[h] <= 1'b1;
+            held_late[h] <= far_behind | order_gap[REGION_BITS-1];
           end
           if (s7_valid && s7_beat[0] && s7_half == 1'(h)) begin
             written[h] <= written[h] + ENTRY_BITS'(1);
@@ -148,6 +167,9 @@ module azb_scoreboard
   // just started is never seen as started and not yet held. The order of a
   // half changes only when that half retires, and its next order cannot reach
   // the head within a cycle, so the registered flags are never stale in use.
+  // Until far_behind is set the oldest order is fewer than 130 regions back,
+  // so the 8-bit differences below are exact. A late region never belongs to
+  // an order that can still be answered.
   for (genvar h = 0; h < 2; h++) begin : g_half_flags
     logic [REGION_BITS-1:0] half_order;
     logic [REGION_BITS-1:0] started_gap;
@@ -155,7 +177,7 @@ module azb_scoreboard
 
     assign half_order = retire_list == 1'(h) ? retire_order : retire_order + REGION_BITS'(1);
     assign started_gap = region_count - half_order;
-    assign match = held[h] & held_region[h] == half_order;
+    assign match = held[h] & ~held_late[h] & held_region[h] == half_order;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -163,7 +185,7 @@ module azb_scoreboard
         half_dropped[h] <= 1'b0;
       end else begin
         half_held[h] <= match;
-        half_dropped[h] <= ~match & started_gap != '0 & ~started_gap[REGION_BITS-1];
+        half_dropped[h] <= ~match & ~far_behind & started_gap != '0 & ~started_gap[REGION_BITS-1];
       end
     end
   end
@@ -242,18 +264,22 @@ module azb_scoreboard
   logic drain_pending_next;
   logic drain_list;
   logic drain_open;
+  logic drain_room;
   logic ready_next;
 
   assign drain_list = ~receive_list;
   assign drain_pending_next = (drain_pending & ~drain_issue) | (accept & drain);
 
   // Surplus requests are taken once every request of the closed order has
-  // issued, so their zero answers follow that order's answers.
+  // issued, so their zero answers follow that order's answers. Room is
+  // counted without this cycle's pop, so that gm_ready stays off the link,
+  // and a surplus request then always issues in the cycle after it is taken.
   assign drain_open = ~list_closed[drain_list] | issued[drain_list] == list_length[drain_list];
+  assign drain_room = occupancy + 3'(drain_issue | head_go) < 3'(QUEUE);
 
   always_comb begin
     if (drain) begin
-      ready_next = ~accept & drain_open & ~drain_pending_next;
+      ready_next = ~accept & drain_open & drain_room & ~drain_pending_next;
     end else if (close_order) begin
       ready_next = ~full_close & ~list_closed[~receive_list];
     end else begin
@@ -278,7 +304,7 @@ module azb_scoreboard
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (accept && drain) begin
       drain_tag <= rc_data[REQ_TAG_LSB +: TAG_BITS];
       drain_lanes <= rc_data[REQ_LANES_LSB +: LANES];
     end
@@ -526,7 +552,6 @@ module azb_scoreboard
   // OUTPUT QUEUE
   // Room is counted over the queue and both read stages, so gm_ready reaches
   // no issue decision in the cycle that it arrives.
-  logic [2:0]                occupancy;
   logic                      pop;
   logic                      head_free;
   logic                      skid_empty;

@@ -94,6 +94,24 @@ check-bad-clock: $(FINAL_DB)
 # HAND-OFF VIEWS
 # The abstract is held to the GDS, and each Liberty view to the routed netlist
 # and SPEF under the func constraints. These read the views and build nothing.
+# RESET CONES
+# Storage without a reset must not see a reset pin through gates, because both
+# synchronizers assert between clock edges. The bad case puts the ring reset
+# back into the ring node's decode, which reaches the held bank's enable.
+.PHONY: check-reset-cones check-bad-reset-cones
+RESET_CONE_LIBS := $(addprefix --lib ,$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(MACRO_LIBS))
+
+check-reset-cones:
+	scripts/check_reset_cones.py $(RESET_CONE_LIBS) $(RTL_FILES)
+
+check-bad-reset-cones:
+	@mkdir -p $(BAD_DIR)
+	@sed 's/assign access = in_valid &/assign access = in_valid \& ~ring_rst \&/' rtl/azb_ring_node.sv >$(BAD_DIR)/azb_ring_node.sv
+	@grep -q 'assign access = in_valid & ~ring_rst &' $(BAD_DIR)/azb_ring_node.sv || \
+		{ echo "bad input reset_in_decode: the ring node could not be broken"; exit 1; }
+	@echo "bad input: ring_rst put back into the ring node's access decode"
+	$(call expect_failure,reset_in_decode,scripts/check_reset_cones.py $(RESET_CONE_LIBS) $(subst rtl/azb_ring_node.sv,$(BAD_DIR)/azb_ring_node.sv,$(RTL_FILES)),^check_reset_cones: FAIL a reset pin reaches port EN of .*held_offset)
+
 .PHONY: check-views check-views-abstract check-views-timing check-bad-views
 VIEWS_CHECK_DIR ?= build/checks/views
 VIEWS_CORNERS ?= slow fast
