@@ -7,7 +7,9 @@ budgets. A second round of cases (R2-1 to R2-5) came later from the same
 sources, and a third (R3-1 to R3-9) reviewed the specification after the
 threshold unit changed to a per-block limit and the handoff rules were settled
 by the protocol models. A fourth (R4-1 to R4-4) reviewed the SRAM clock
-gates of release 1.3 in the same way. Each row gives the failing case, its severity, the change that the
+gates of release 1.3 in the same way. A fifth (R5-1 to R5-4) holds faults
+of release 1.3 in the error rules, the ring reset and a timing exception,
+which release 1.4 mends. Each row gives the failing case, its severity, the change that the
 specification now carries, and the testbench run or flow run that covers it.
 Bench runs are named by their ``+test=`` plusarg in design.json.
 
@@ -277,6 +279,52 @@ Bench runs are named by their ``+test=`` plusarg in design.json.
      - Not changed from release 1.2. The scan test neither loads nor reads
        the SRAM contents.
      - bench ``test_mode``, ``check-scan``
+   * - R5-1
+     - After a forced close the surplus request with ``last`` is taken while
+       the closed order's last answers wait for ``gm_ready``. ``rc_ready``
+       rises again, a request of the next order is taken before the forced
+       answer issues, and it overwrites ``drain_tag`` and ``drain_lanes``.
+       The forced answer carries the later tag and mask, which is then
+       returned twice, and the surplus tag never.
+     - serious
+     - ``drain_tag`` and ``drain_lanes`` load only from requests taken in the
+       drain, and a surplus request is taken only with room in the output
+       queue, counted without the cycle's pop, so its answer issues in the
+       next cycle.
+     - bench ``drain_order`` (fails on release 1.3), ``errors``
+   * - R5-2
+     - 256 regions dropped while orders 0 and 1 wait. Region 258 then lands
+       in half 0 as number 2, and order 2, whose region was dropped 256
+       regions back, is answered with region 258's records. With 257 to 383
+       regions between, an order is answered with zeros instead of waiting.
+     - serious
+     - ``far_behind`` is set once the oldest order is 130 regions behind and
+       stays set until a core reset. It stops every dropped-region answer,
+       and a region loaded 128 or more regions after the oldest order
+       never matches an order.
+     - bench ``far_order`` (fails on release 1.3)
+   * - R5-3
+     - ``ring_rst_n`` falls close to the ``ring_clk`` edge that takes a
+       ``COMMIT`` write. The synchronizer's clear raises the ring reset at
+       once, and the reset term in the access decode reaches the enable of
+       the held bank, which has no reset, so some of its flops load and
+       others keep their values. ``commit_req`` can still rise for one
+       cycle, and the core copies the mixed bank.
+     - serious
+     - The decode leaves out the ring reset, and the registers with a reset
+       are cleared by it directly. A ``COMMIT`` word during a ring reset can
+       now load the held bank, but the request stays low. The core samples
+       the bank only while it sees the request, and it stops seeing it
+       within three core cycles of the reset's first ``ring_clk`` edge,
+       before the next one.
+     - ``check-reset-cones`` (both reset pins against every storage input
+       without a reset, in CI); no simulation shows the race
+   * - R5-4
+     - The ring reset-mask bound was 8000 ps, while its reason, one period
+       beyond the two port budgets, gives 1600 + 4000 + 1600 = 7200 ps.
+     - minor
+     - The SDC bound and the integration notes give 7200 ps.
+     - sign-off ``exceptions`` and ``slack``, run r19
 
 Surviving mutants
 -----------------

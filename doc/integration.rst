@@ -491,8 +491,8 @@ the edge that samples its last block at the pins, inside the specification's
 12 (bench ``workload``, ``bench_verdict_latency_cycles``). The transform
 lanes see the answer on the gate-mask stream, where ``gm_valid`` rises
 first in cycle t + 11 for a pair whose odd block was on the pins in cycle t.
-That holds when the order reached its issue list before the region started,
-``gm_ready`` is high and every earlier answer was taken. The transform lanes
+The conditions for that figure are given in the interface note, section
+"Gate-mask stream". The transform lanes
 therefore delay their copy of the residual by 11 cycles, and queue it
 further while an answer is late.
 
@@ -627,10 +627,6 @@ Open items
   equivalent by arithmetic (doc/design_review.rst, "Surviving mutants").
   The check's equivalence proof did not finish in its time in r14 and did
   in r17, which counted it equivalent.
-- A dropped region is recognised only while the order being served is fewer
-  than 128 regions behind the stream. Past 256 dropped regions an order can
-  be served with a later region's records. This needs 256 regions started
-  without credit while the controller holds an order.
 - A commit in flight when ``rst_n`` asserts is either applied after the
   reset or lost, never applied in part. Software commits again after a core
   reset.

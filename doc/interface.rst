@@ -208,9 +208,11 @@ Error rules for the stream. Each sets a status bit (register ``STATUS``).
    * - ``res_first`` while the half of the new region is not free
      - the region still takes the next region number. Its beats are dropped,
        and every request of its order is answered with zeros
-       (``gm_forced``). Region numbers are 8 bits, so this holds while the
-       order being served is fewer than 128 regions behind the stream.
-       Further back, the order waits until a core reset.
+       (``gm_forced``) while the order being served is fewer than 128
+       regions behind the stream, that is, while the next region number
+       less the order's number is at most 127. Further back, the order waits
+       until a core reset. A dropped region counts its beats as a held one
+       does, so CUT and STRAY apply to it.
      - 2 ``NOHALF``
 
 Controller link and requests
@@ -245,13 +247,14 @@ uses issue list r mod 2.
 
 Answers leave on the gate-mask stream in exactly the order in which the
 requests were taken, one beat per request. A request is answered when its
-region's half holds that region and every masked lane has written the pair, or
-at once with zeros where an error rule applies. The record of each lane is the
+region's half holds that region and its pair has been written, or at once
+with zeros where an error rule applies. The record of each lane is the
 64-bit entry of doc/plan.rst (section "Decision record").
 
 ``rc_ready`` is low during a core reset and while the issue list of the order
 being received is still in use by order r-2. It may also be low while an
-order overflow is drained (below). Otherwise it is high.
+order overflow is drained (below). The drain lasts until the cycle after the
+surplus request with ``last`` is taken. Otherwise it is high.
 
 Error rules for the link:
 
@@ -274,8 +277,14 @@ Error rules for the link:
      - 3 ``LISTFULL``
    * - a request names a lane that was disabled for its region
      - the lane wrote records with every verdict and SATD at zero, and the
-       request is answered normally
+       request is answered normally. The bit is set only for a request that
+       is answered normally.
      - 5 ``DISABLED``
+
+A stream error sets its bit in the cycle after its beat, LISTFULL in the
+cycle after request 256 is taken, and MISSING and DISABLED in the cycle after
+the request issues. A core status bit reaches ``STATUS`` within four
+``ring_clk`` cycles.
 
 Gate-mask stream
 ----------------
@@ -285,8 +294,9 @@ held. ``gm_ready`` may fall in any cycle, and no answer is lost.
 
 The fixed latency is seen when the controller sends a region's order before
 the region starts, the usual case. With ``gm_ready`` high, a complete order
-in its list before beat 0, and every earlier answer taken, the answer for
-pair p has ``gm_valid`` high first in cycle t + 11, where t is the cycle in
+in its list before beat 0, and every earlier answer taken by cycle t + 10,
+and those of an earlier order by cycle t + 8, the answer for pair p has
+``gm_valid`` high first in cycle t + 11, where t is the cycle in
 which the odd block of pair p was on the pins. Of these 11 cycles, 8 are the
 verdict latency (pins to the decision buffer's write stage) and 3 are the read
 path. An order that arrives while its region streams is answered later,
@@ -337,7 +347,8 @@ returns zero, and a write to it changes nothing.
    * - 4
      - ``OFFSET4``
      - 171
-     - only with ``LANES`` = 5, otherwise reserved
+     - only with ``LANES`` = 5, otherwise reserved. With ``LANES`` = 4 it
+       reads 0 and ignores writes.
    * - 5
      - ``LANE_EN``
      - all ones
@@ -351,7 +362,8 @@ returns zero, and a write to it changes nothing.
      - ``COMMIT``
      - 0
      - a write starts a commit, data bit 0 asks the core to clear its status
-       bits. A read gives bit 0 busy.
+       bits. A read gives bit 0 busy. Once ``COMMIT`` reads not busy,
+       ``STATUS`` shows the clear.
    * - 8
      - ``STATUS``
      - 0
@@ -385,8 +397,9 @@ sees a mix of old and new settings. Where events meet:
   register.
 - A ``COMMIT`` write is taken when busy reads 0 in the same ``ring_clk``
   cycle. The response carries busy 1, because the commit has started.
-- A region that starts in the core cycle of step 2 loads the old pending set,
-  and the new one applies from the next region start.
+- A region whose ``res_first`` is on the pins in the cycle before step 2
+  loads the old pending set, and the new one applies from the next region
+  start.
 - A status bit that is set in the core cycle of a clearing commit stays set.
 
 Resets

@@ -265,8 +265,10 @@ Region handoff
 --------------
 
 Each half records the region that it holds, the pairs written and whether
-the region is closed (96 beats, or cut short). Each list records its order's
-length, whether it is closed and how many requests have issued. The rules:
+the region is closed. A region is closed when its beat 95, or the
+``res_first`` that cuts it short, reaches the write stage. Each list records
+its order's length, whether it is closed and how many requests have issued.
+The rules:
 
 - ``res_credit`` in cycle t is high exactly when the half of the next region
   number is free, judged before any ``res_first`` of cycle t. It is a
@@ -276,22 +278,29 @@ length, whether it is closed and how many requests have issued. The rules:
 - An order is answered in full when its last request has issued to the read
   stage. Its answers may still wait in the output queue.
 - Half and list r mod 2 are freed together when order r is answered in full
-  and region r is closed with every block through the write stage. If region
-  r was dropped, the list is freed alone. If region r has not started, the
-  list waits, even when every request of the order has already been answered
-  with zeros.
+  and region r is closed. If region r was dropped, the list is freed alone.
+  If region r has not started, the list waits, even when every request of
+  the order has already been answered with zeros.
 - Order r is served when half r mod 2 holds region r. If region r has
   started and the half does not hold it, the region was dropped, and its
-  requests are answered with zeros. Region numbers are 8 bits, and a dropped
-  region is recognised while the order being served is fewer than 128 regions
-  behind the stream. Beyond that window its order waits until a core reset.
+  requests are answered with zeros while the order being served is fewer
+  than 128 regions behind the stream, that is, while the next region number
+  less the order's number is at most 127. Beyond that window its order waits
+  until a core reset.
+- Region numbers are 8 bits, so the differences are exact only near the
+  order being served. Once the oldest order is 130 regions behind, only the
+  two orders held in the halves can still be answered, and a flag set then
+  (``far_behind``) stops every dropped-region answer until a core reset. A
+  region loaded 128 or more regions after the oldest order is marked late
+  and never matches an order.
 - A cut region whose even block waits in the pack register does not write
   that pair, and requests for it are answered with zeros.
 - A dropped region does not load a shadow bank, so an older region of the
   same parity that is still in the pipeline keeps its settings.
 - After a forced close the surplus requests are taken one at a time, only
   when the closed order has been answered in full and the output queue has
-  room.
+  room. Each surplus answer therefore issues in the cycle after its request
+  is taken, and carries that request's own tag and lane mask.
 - The output queue holds 4 answers, the ``gm_`` register included. A request
   issues only while the queue entries plus the reads in flight leave room,
   counted from registers, so ``gm_ready`` reaches neither the issue decision
@@ -691,19 +700,27 @@ the unpacked one as two wide words and the sign-off ``rtl`` check paired its
 registers wrongly (run r04). From now on an RTL change needs a reason from a
 report, a review finding or a failing test.
 
-Release 1.3 changed the RTL once after the freeze. Each SRAM wrapper
-(``azb_decision_ram``, ``azb_issue_ram``) now clocks its SRAM through an
-``azb_clock_gate`` enabled by the SRAM's ``ce`` and held on by
-``scan_en``. The reason is the power split of run r13: the six SRAMs drew
-19.10 of the 45.84 mW of the workload, almost all of it clock energy that
-the views charge on every edge, while the workload accesses each SRAM in 37%
-of its cycles (duty table of run r15). No other module changed, and the
-bench, its workload and the reference model are unchanged. On the routed
-database of run r15 the workload power was 34.07 mW, and the sign-off of
-run r17 reads 34.09 mW on the final database (runs/r17-release.rst).
-Runs r15 and r16 stopped in the ECO stage, on faults of the flow rather
-than of the RTL; the release run r18 at commit e257641 signed it off
-(SIGNOFF PASS).
+Since the freeze the RTL differs from it in four places, each with its
+reason:
+
+- Each SRAM wrapper (``azb_decision_ram``, ``azb_issue_ram``) clocks its
+  SRAM through an ``azb_clock_gate`` enabled by the SRAM's ``ce`` and held
+  on by ``scan_en`` (release 1.3). The six SRAMs drew 19.10 of the 45.84 mW
+  of the workload in the power split of run r13, almost all of it clock
+  energy that the views charge on every edge, while the workload accesses
+  each SRAM in 37% of its cycles (duty table of run r15).
+- The scoreboard takes a surplus request after a forced close only with
+  room in the output queue, and loads ``drain_tag`` and ``drain_lanes`` only
+  from surplus requests (release 1.4, review row R5-1).
+- The scoreboard sets ``far_behind`` and marks late regions, so that a
+  dropped region's order waits beyond the 128-region window at any distance
+  (release 1.4, review row R5-2).
+- The ring node decodes accesses without ``ring_rst``, so that no reset
+  term reaches the held bank's enable or ``out_data`` (release 1.4, review
+  row R5-3).
+
+The reference model is unchanged. The bench gained the runs ``drain_order``
+and ``far_order`` in release 1.4.
 
 The outline is frozen with it: core 158.976 x 120.960 um and die 163.296 x
 125.280 um (20,458 um2), 53.0% at the floorplan. ``CORE_SIZE`` in

@@ -154,7 +154,8 @@ What was found
    needs 126 dropped regions while the controller is held. Fix: the plan
    states the 128-region limit and that beyond it the order waits until a
    core reset. The model uses 4-bit numbers, and an invariant shows that its
-   two errors stay inside the window.
+   two errors stay inside the window. The block keeps the rule at any
+   distance (plan, "Region handoff").
 3. The output queue depth was not given. With 2 entries, a head that waits
    behind two answers issued in the two cycles before cannot issue in its
    write cycle, so the 11-cycle figure fails even with ``gm_ready`` high
@@ -166,8 +167,11 @@ What was found
    head misses the bypass. The model shows that the figure holds whenever
    ``gm_ready`` is high in cycles t+8, t+9 and t+10 and the request is in the
    head register in cycle t+9, even with earlier answers still queued. The
-   condition "every earlier answer taken" in the interface note is narrower
-   and implies it.
+   interface note gives its condition with cycles, every earlier answer
+   taken by cycle t+10 and those of an earlier order by cycle t+8. Without
+   them it would not cover an order boundary: when the previous answer
+   belongs to an earlier order and is taken in cycle t+9 or t+10, the first
+   answer of the new order can come in cycle t+12.
 
 The models also confirm three rules that the specification already has. A
 generator that keeps a credit seen in any earlier cycle starts a region on a

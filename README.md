@@ -84,12 +84,13 @@ the chip machine, and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, then the flow through detailed placement, `scripts/check_floorplan.tcl`, `signoff run --early` on the placed database, `make check-bad-inputs` and `make check-bad-ir-sweep` |
+| `make ci` | the test command that CI runs: `signoff run --only lock,design,bench,coverage,mutants`, `make check-reset-cones check-bad-reset-cones`, then the flow through detailed placement, `scripts/check_floorplan.tcl`, `signoff run --early` on the placed database, `make check-bad-inputs` and `make check-bad-ir-sweep` |
 | `make synth floorplan scan place cts route eco final views` | the flow stage by stage, each with its database under `build/azb/STAGE/`; `views` writes the hand-off LEF, late and early Liberty at SS and FF, netlist, SPEF and SDC to `build/azb/views/` |
 | `make signoff` | the full rebuild to GDS and views, `signoff run signoff/azb.toml`, and the project's own checks |
 | `make check-clock check-vt check-fanout` | insertion delay and skew, SLVT share, flop fanout on the final database |
 | `make model` | the two Murphi models of the region handoff (outside CI) |
 | `make check-xsim`, `make check-scan` | four-state reset simulation, scan shift simulation through every chain |
+| `make check-reset-cones` | both reset pins traced through gates on the RTL to every register, latch, clock gate and SRAM input without a reset of its own; any that is reached fails, since the synchronizers assert between clock edges |
 | `make check-views` | the hand-off views held to each other: the abstract LEF against the GDS, each pair of late and early Liberty views against the routed netlist and SPEF under the `func` SDC, at SS and FF |
 | `make check-ir-share` | the static drop with the specified SRAM power (1.5 and 0.8 mW), by superposition from the sign-off run and two more power and IR runs (`signoff/ir_share/`) |
 | `make grid-probe PROBE_IN=A.odb PROBE_OUT=B.odb` | the grid of the current settings drawn on another database in place of its own, for IR runs before a rebuild; `scripts/ir_split.py` splits the drop of such a run at an SRAM or cell |
@@ -98,7 +99,7 @@ the chip machine, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make power-split` | the workload power of the sign-off's power check by group, kind and Vt class |
 | `scripts/power_estimate.sh DB OUT` | the workload power of a placed or clock-tree database before routing (the locked bench's `workload` run on the netlist, SAIF, OpenSTA at TT), with power by group and unit and a duty table of the SRAMs, clock gates and ungated flops (outside CI, about 50 minutes) |
 | `CHECK_DB=DB LEVELS_OUT=F openroad -exit scripts/clock_levels.tcl`, `scripts/clock_level_power.py F INSTANCES` | the clock tree's cells by level, and their power from an estimate's `instances.tsv` |
-| `make check-bad-inputs`, `make check-bad-clock`, `make check-bad-views`, `make check-bad-ir-share` | each own check on an input broken on purpose (`tests/cases/bad_inputs`), which must fail with the line that names the fault; the first runs in CI on the placed database, the others with `make signoff` on the final one |
+| `make check-bad-inputs`, `make check-bad-reset-cones`, `make check-bad-clock`, `make check-bad-views`, `make check-bad-ir-share` | each own check on an input broken on purpose (`tests/cases/bad_inputs`, or the ring reset put back into the ring node's decode), which must fail with the line that names the fault; the first two run in CI, the others with `make signoff` on the final database |
 
 A stage is redone when the content of its inputs or its settings changes.
 `build/` may be a link to a folder elsewhere.
@@ -176,10 +177,6 @@ A stage is redone when the content of its inputs or its settings changes.
   equivalence proof did not finish in its time in r14, where it counted as
   a survivor, and finished in r17 (29 of 30 caught, 2 proved equivalent, 1
   set aside by rule).
-- A dropped region is recognised only while the order being served is fewer
-  than 128 regions behind the stream. Past 256 dropped regions an order can
-  be served with a later region's records. This needs 256 regions started
-  without credit while the controller holds an order.
 - A commit in flight at a core reset is either applied or lost. Software
   commits again after a core reset.
 - The verdict latency is counted to the decision buffer's write stage (the
