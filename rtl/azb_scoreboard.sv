@@ -272,10 +272,11 @@ module azb_scoreboard
 
   // Surplus requests are taken once every request of the closed order has
   // issued, so their zero answers follow that order's answers. Room is
-  // counted without this cycle's pop, so that gm_ready stays off the link,
-  // and a surplus request then always issues in the cycle after it is taken.
+  // judged from the occupancy register alone, one entry short for an issue
+  // in the same cycle, so that gm_ready and the issue decision stay off the
+  // link. A surplus request then always issues in the cycle after it is taken.
   assign drain_open = ~list_closed[drain_list] | issued[drain_list] == list_length[drain_list];
-  assign drain_room = occupancy + 3'(drain_issue | head_go) < 3'(QUEUE);
+  assign drain_room = occupancy < 3'(QUEUE - 1);
 
   always_comb begin
     if (drain) begin
