@@ -36,7 +36,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=core_reset", "+test=ring_reset", "+test=commit",
                  "+test=stalls", "+test=orders", "+test=errors", "+test=threshold",
-                 "+test=test_mode"]
+                 "+test=test_mode", "+test=drain_order", "+test=far_order"]
   },
   "spec": "doc/plan.rst",
   "model": "model/azb_ref_pkg.sv",

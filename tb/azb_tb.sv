@@ -5,12 +5,14 @@ module azb_tb;
 
   localparam int LANES = 4;
   localparam int LANE_BITS = 176;
-  localparam int SLOTS = 16;
+  localparam int SLOTS = 512;            // regions and orders since reset, dropped ones included
   localparam int ANSWER_DELAY = 11;     // odd block on the pins to gm_valid
   localparam int READ_PATH = 3;
   localparam int WRITE_EDGE = 9;
   localparam int FREE_MARGIN = 6;
   localparam int IN_FLIGHT = 8;         // answers that can be issued ahead of gm acceptance
+  localparam int QUEUE_ANSWERS = 4;     // output queue with the gm register and the reads in flight
+  localparam int DROP_WINDOW = 128;     // a dropped region's order further back than this waits for a core reset
   localparam int CYCLE_LIMIT = 30000;
   localparam int POLL_LIMIT = 60;
   localparam real DRIVE_DELAY = 0.1;
@@ -21,6 +23,7 @@ module azb_tb;
   localparam int NORMAL = 0;
   localparam int MISSING = 1;
   localparam int SURPLUS = 2;
+  localparam int WAITING = 3;
 
   // release states of a half or list
   localparam int FREE = 0;
@@ -286,6 +289,11 @@ module azb_tb;
   int order_last_answer_cycle [SLOTS];
   int order_last_take_cycle [SLOTS];
   answer_t answer_queue [$];
+  bit check_drain_room;
+  int answers_taken;
+  int hold_after_answers;               // gm_ready falls after this many answers, or never when negative
+  int hold_cycles;
+  int answer_tally [logic [15:0]];
 
   // PREDICTOR: SETTINGS AND STATUS
   settings_t staging;
@@ -505,6 +513,22 @@ module azb_tb;
   endfunction
 
   // PREDICTOR: REQUESTS
+  // Region numbers wrap at 8 bits, so the order of a dropped region this far back can no longer be told from a
+  // later region of the same number. The gap only grows, so an order found beyond the window when it is taken
+  // is never served.
+  function automatic bit order_beyond_window(int number);
+    return region_known(number) && region_dropped[slot_of(number)] && region_next - number >= DROP_WINDOW;
+  endfunction
+
+  // Every answer ahead of a surplus request has issued, so all of them count against the output queue.
+  function automatic void check_surplus_room(logic [15:0] tag);
+    int ahead = answer_queue.size();
+    if (seen_gm_valid === 1'b1 && gm_ready) ahead--;
+    if (ahead > QUEUE_ANSWERS - 1)
+      fail($sformatf("surplus request tag %h taken with %0d answers ahead of it, and the output queue holds %0d",
+                     tag, ahead, QUEUE_ANSWERS));
+  endfunction
+
   function automatic void take_request(logic [31:0] word, int now);
     answer_t item;
     int slot;
@@ -522,6 +546,7 @@ module azb_tb;
       if (order_total[closed_slot] - order_answered[closed_slot] > IN_FLIGHT)
         fail($sformatf("surplus request tag %h taken while order %0d still has %0d answers to give", item.tag, drain_order,
                        order_total[closed_slot] - order_answered[closed_slot]));
+      if (check_drain_room) check_surplus_room(item.tag);
       if (last) begin
         draining = 1'b0;
         drain_end_cycle = now;
@@ -542,6 +567,7 @@ module azb_tb;
     item.region = order_next;
     order_last_take_cycle[slot] = now;
     item.kind = pair_exists(item.component, item.pair) ? NORMAL : MISSING;
+    if (order_beyond_window(order_next)) item.kind = WAITING;
     if (item.kind == MISSING) status_set(MISSED);
     order_count++;
     if (last || order_count == 256) begin
@@ -642,6 +668,11 @@ module azb_tb;
       return;
     end
     item = answer_queue.pop_front();
+    if (item.kind == WAITING) begin
+      fail($sformatf("gm beat tag %h forced %b for order %0d, which is %0d regions behind the stream and must wait for a core reset (expected tag %h)",
+                     seen_tag, seen_forced, item.region, region_next - item.region, item.tag));
+      return;
+    end
     if (seen_tag !== item.tag || seen_lanes !== item.lanes)
       fail($sformatf("gm beat out of order: tag %h lanes %b, expected tag %h lanes %b", seen_tag, seen_lanes, item.tag, item.lanes));
 
@@ -759,6 +790,7 @@ module azb_tb;
     accepted = seen_gm_valid === 1'b1 && gm_ready;
     if (trace && accepted) $display("trace %0d: answer tag %h forced %b (valid since %0d)", now, seen_tag, seen_forced, head_first_cycle);
     if (accepted) accept_answer(now);
+    if (accepted) note_answer();
     held_valid = seen_gm_valid === 1'b1;
     held_accepted = accepted;
     held_tag = seen_tag;
@@ -766,6 +798,13 @@ module azb_tb;
     held_forced = seen_forced;
     held_data = seen_data;
     credit_before = seen_credit;
+  endfunction
+
+  function automatic void note_answer();
+    if (answer_tally.exists(seen_tag)) answer_tally[seen_tag]++;
+    else answer_tally[seen_tag] = 1;
+    answers_taken++;
+    if (answers_taken == hold_after_answers) gm_block_cycles = hold_cycles;
   endfunction
 
   // CORE DRIVE
@@ -1311,6 +1350,24 @@ module azb_tb;
     queue_request_now(component, pair, lanes, last, gap);
   endtask
 
+  task automatic queue_word_now(logic [31:0] word);
+    request_t item;
+    item.word = word;
+    item.gap = 0;
+    request_queue.push_back(item);
+  endtask
+
+  task automatic watch_silence_now(int count, int number);
+    repeat (count) begin
+      @(negedge clk);
+      if (seen_gm_valid === 1'b1) begin
+        fail($sformatf("gm beat tag %h forced %b while order %0d waits for a core reset (%0d regions behind the stream)",
+                       seen_tag, seen_forced, number, region_next - number));
+        return;
+      end
+    end
+  endtask
+
   // RESETS
   task automatic core_reset_now(int cycles);
     core_reset_cycles = cycles;
@@ -1365,6 +1422,8 @@ module azb_tb;
   localparam int C_ACCESS = 17;
   localparam int C_ORDERS = 18;
   localparam int C_TAKEN = 19;
+  localparam int C_WORD = 20;
+  localparam int C_SILENCE = 21;
 
   typedef struct packed {
     int operation;
@@ -1429,6 +1488,8 @@ module azb_tb;
         C_ACCESS: check_access_after_reset_now(command.a[0], command.b[0]);
         C_ORDERS: wait_orders_now(command.a);
         C_TAKEN: wait_taken_now(command.a, command.b);
+        C_WORD: queue_word_now(32'(command.a));
+        C_SILENCE: watch_silence_now(command.a, command.b);
         default: fail("bench: unknown command");
       endcase
       void'(command_queue.pop_front());
@@ -1527,6 +1588,14 @@ module azb_tb;
 
   task automatic check_access_after_reset(bit expect_request, bit expect_region);
     perform(C_ACCESS, int'(expect_request), int'(expect_region));
+  endtask
+
+  task automatic queue_word(logic [31:0] word);
+    perform(C_WORD, int'(word));
+  endtask
+
+  task automatic watch_silence(int count, int number);
+    perform(C_SILENCE, count, number);
   endtask
 
   // THRESHOLD EDGES
@@ -2554,6 +2623,113 @@ module azb_tb;
     check_status(6'b000000);
   endtask
 
+  // Each point closes order 0 at 256 and lets gm_ready fall for six cycles after answer `fall` of it, while the
+  // surplus requests and order 1 wait at the link. The surplus answers carry their own tags and lane masks.
+  localparam int SURPLUS_PAIRS [3] = '{3, 4, 5};
+  localparam int SURPLUS_LANES [3] = '{4'b1100, 4'b0101, 4'b0110};
+  localparam int NEXT_LANES = 4'b1011;
+
+  task automatic drain_point(int point, int fall, int surplus);
+    logic [15:0] base = 16'h0500 + 16'(16 * point);
+    logic [15:0] tags [$];
+    int first_tag = 4096 + 512 * point;
+    core_reset(2);
+    tag_counter = first_tag;
+    answers_taken = 0;
+    hold_after_answers = fall;
+    hold_cycles = 6;
+    answer_tally.delete();
+
+    // region 0, then the overflowing order and order 1
+    queue_region(WORK, 30, 32);
+    wait_stream_sent();
+    for (int k = 0; k < 256; k++) begin
+      queue_entry_request(k % 32, 4'hF, 1'b0);
+      tags.push_back(16'(first_tag + k));
+    end
+    for (int k = 0; k < surplus; k++) begin
+      logic [15:0] tag = base + 16'(9 - (surplus - 1 - k));
+      queue_word(request_word(tag, 0, SURPLUS_PAIRS[3 - surplus + k], SURPLUS_LANES[3 - surplus + k], k == surplus - 1));
+      tags.push_back(tag);
+    end
+    queue_word(request_word(base + 16'd10, 0, 1, NEXT_LANES, 1'b1));
+    tags.push_back(base + 16'd10);
+    wait_orders(2);
+    queue_region(WORK, 33, 35);
+    wait_idle();
+    hold_after_answers = -1;
+
+    // every tag exactly once
+    foreach (tags[k]) begin
+      int seen = answer_tally.exists(tags[k]) ? answer_tally[tags[k]] : 0;
+      if (seen != 1) fail($sformatf("point %0d (gm_ready low after answer %0d): tag %h answered %0d times", point, fall, tags[k], seen));
+    end
+    if (answers_taken != tags.size())
+      fail($sformatf("point %0d: %0d answers for %0d requests", point, answers_taken, tags.size()));
+    $display("drain point %0d: gm_ready low after answer %0d, %0d surplus, %0d answers", point, fall, surplus, answers_taken);
+    check_status(6'b001000);
+  endtask
+
+  task automatic run_drain_order();
+    check_drain_room = 1'b1;
+    for (int point = 0; point < 9; point++) drain_point(point, 248 + point, 1);
+    drain_point(9, 250, 3);
+    drain_point(10, 253, 3);
+    check_drain_room = 1'b0;
+  endtask
+
+  // Regions 0 and 1 stream and hold both halves, then `dropped` regions start without credit. Orders 0 and 1
+  // follow, and order 2 belongs to a dropped region. It is answered with zeros up to 127 regions behind the
+  // stream, and further back it waits until the core reset.
+  task automatic far_point(int dropped, int later);
+    logic [19:0] value;
+    bit waits = dropped + later >= DROP_WINDOW;
+    string outcome;
+    core_reset(2);
+    queue_region(WORK, 24, 26);
+    queue_region(WORK, 36, 38);
+    wait_stream_sent();
+    for (int k = 0; k < dropped; k++) queue_region(WORK, 30, 30, 0, 1 + k % 2, 1'b0);
+    wait_stream_sent();
+    queue_full_order();
+    queue_full_order();
+    wait_idle();
+
+    // regions on the freed halves, then order 2
+    for (int k = 0; k < later; k++) queue_region(WORK, 40, 41);
+    queue_entry_request(3, 4'hF, 1'b0);
+    queue_entry_request(36, 4'b0101, 1'b0);
+    queue_entry_request(20, 4'hF, 1'b1);
+    outcome = waits ? "waits" : "is answered with zeros";
+    $display("far point: %0d dropped regions, %0d later, order 2 is %0d regions behind and %s", dropped, later,
+             dropped + later, outcome);
+    if (!waits) begin
+      check_status(6'b000101);
+      return;
+    end
+
+    watch_silence(600, 2);
+    wait_stream_sent();
+    ring_read(STATUS, value);
+    if (!status_unknown && value[5:0] !== status_expected)
+      fail($sformatf("STATUS bits 5:0 read %b while order 2 waits, expected %b", value[5:0], status_expected));
+
+    // the core reset discards order 2, and the next region is served
+    core_reset(3);
+    queue_full_order(4'b0111);
+    queue_region(WORK, 28, 29);
+    wait_idle();
+    check_access_after_reset(1'b1, 1'b1);
+    check_status(6'b000000);
+  endtask
+
+  task automatic run_far_order();
+    far_point(256, 2);
+    far_point(299, 0);
+    far_point(127, 0);
+    far_point(128, 0);
+  endtask
+
   // MAIN
   initial begin : main
     logic [19:0] value;
@@ -2600,6 +2776,10 @@ module azb_tb;
     head_first_cycle = 0;
     previous_accept_cycle = 0;
     drain_end_cycle = -100;
+    check_drain_room = 1'b0;
+    answers_taken = 0;
+    hold_after_answers = -1;
+    hold_cycles = 0;
     staging = reset_settings();
     held_bank = reset_settings();
     overrun = 1'b0;
@@ -2646,6 +2826,8 @@ module azb_tb;
       "errors": run_errors();
       "threshold": run_threshold();
       "test_mode": run_test_mode();
+      "drain_order": run_drain_order();
+      "far_order": run_far_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
