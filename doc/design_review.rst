@@ -359,6 +359,28 @@ mutant:
 
 The mutant stays listed as a survivor.
 
+Sign-off control mutant 104 loads ``drain_tag`` and ``drain_lanes`` on
+every accepted request again, as release 1.3 did (``accept && drain`` held
+at 1). It is equivalent, because the drain's room rule leaves no cycle in
+which the two registers differ while they are read:
+
+- They are read only while ``drain_pending`` is set, which happens only in
+  the cycle after a surplus request is taken (cycle t + 1 for a request
+  taken in cycle t).
+- ``rc_ready`` is low in cycle t + 1, since the drain branch of
+  ``ready_next`` is low in a cycle with an accept. No request is taken in
+  t + 1, so both registers still hold the surplus request's fields.
+- The request was taken with at most two entries in the output queue in
+  cycle t - 1, and no other answer issues in t or t + 1: the closed order
+  has issued in full, the other list takes no link writes during the drain,
+  and the prefetch stays on the closed order's list until the older one
+  retires. The queue has room in t + 1, so the surplus answer issues there
+  and ``drain_pending`` clears.
+
+No test can tell the two apart at the ports. The row R5-1 test
+``drain_order`` fails on release 1.3, where the room rule was missing, and
+the mutant stays listed as a survivor.
+
 Sign-off mutant 30 holds bit 8 of the first partial sum of the quotient
 product in lane 1's QP scale (``rtl/azb_qp_scale.sv``) at 0. That partial
 sum is ``a0*M + 2*a1*M``, where ``a0`` and ``a1`` are the two low bits of
