@@ -85,9 +85,15 @@ proc unchanged {inst} {
 }
 
 global_route -start_incremental
+# One buffer for each pin, because the synchronizers can hang on different
+# nets of the tree and insert_buffer takes loads of one net only (ODB-1200).
 if {[llength $late_pins]} {
-    insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -load_pins [get_pins $late_pins] \
-        -buffer_name eco_reset_clock -net_name eco_reset_clock_net
+    set index 0
+    foreach pin $late_pins {
+        insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -load_pins [get_pins $pin] \
+            -buffer_name eco_reset_clock_$index -net_name eco_reset_clock_net_$index
+        incr index
+    }
     dict for {pin lead} [synchronizer_leads] {
         puts [format "%s leads the mean by %.1f ps after the buffer" $pin $lead]
     }
