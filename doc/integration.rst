@@ -16,6 +16,14 @@ one bump alignment inside the window under "Power" only. Release 1.2
 (run r14, commit a38b972) was signed off before it; its figures stand below
 where a row names r14 and the item did not change.
 
+Release 1.4 mends three RTL faults in the error rules and the ring reset
+and sets the ring reset-mask bound to one period beyond the port budgets
+(doc/design_review.rst, rows R5-1 to R5-4). The constraints and the
+interface below are release 1.4's. Its first build, run r20, is not signed
+off: one clock-tree leaf misses the clock slew limit at TT
+(runs/r20-release.rst). Until a release 1.4 build signs off, the measured
+figures below stay release 1.3's.
+
 Figures
 -------
 

@@ -199,3 +199,23 @@ typical only.
      - 0 router markers, 0 deck markers beyond stock rules
      - 8,200 (cells, sign-off)
      - r17-release.rst
+   * - r19
+     - d2677e3
+     - release 1.4: clean build stopped in the route stage when the bench commit landed; clock-tree figures as r20's
+     - +3.6 (clock tree)
+     - 0
+     - +4.4 (clock tree)
+     - not routed
+     - not routed
+     - not recorded
+     - r20-release.rst
+   * - r20
+     - 79d1fe6, cbe6bd5
+     - release 1.4: clean build to the route stage at 79d1fe6; ECO stopped on ODB-1200 (two leading synchronizers), fixed in cbe6bd5 and built on in the same clone; SIGNOFF FAIL on the clock slew of one leaf at TT (79.9 ps against 60) and two moved record figures, OPEN with them pending; IR sweep of 21 window alignments (route database)
+     - +14.3
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0 router markers, 0 deck markers beyond stock rules
+     - 8,151 (cells, sign-off)
+     - r20-release.rst

@@ -22,7 +22,21 @@ Final layout of release 1.3 (runs r17 and r18): lanes 0 to 3 from red (south) to
 sequencer and settings purple, the ring node brown, the decision buffers and
 issue lists dark grey and fill light grey.
 
-**Status: release 1.3 is signed off.** Release commit e257641, run r18:
+**Status: release 1.4 is built but not signed off, and release 1.3 is the
+signed-off release.** Release 1.4 mends three RTL faults (a surplus answer
+that took the tag of a later request, an order of a dropped region 256
+regions back answered with a later region's records, and a ring reset term
+in the held bank's enable) and sets the ring reset-mask bound to 7200 ps
+(doc/design_review.rst, rows R5-1 to R5-4). Its first build, run r20
+(commits 79d1fe6 and cbe6bd5, runs/r20-release.rst), gave `SIGNOFF FAIL`
+with 27 checks passing: two clock pins of one clock-tree leaf in lane 3
+reach 79.9 ps of slew at TT against 60 ps, and two recorded figures moved
+with the changes (the reset-mask bound and 2.2% less wire). Those four
+items stand in `signoff/pending`, so the verdict on that build is
+`SIGNOFF OPEN`. Setup is +14.3 ps and hold +4.3 ps there, the workload
+power 34.03 mW.
+
+Release 1.3: Release commit e257641, run r18:
 `make signoff` from a fresh clone with a new, empty build folder at 12
 threads gave `SIGNOFF PASS` (28 checks pass, six are not applicable) and
 exit 0 with every own check passing, in 1:59:40 with a peak of 21.6 GB;
@@ -45,6 +59,9 @@ The block has one level, so there is no flat timing across a hierarchy to
 run here. The chip times its eight copies flat.
 
 ## Targets and results
+
+The table gives release 1.3's signed-off figures. Release 1.4's figures of
+run r20 are in runs/r20-release.rst.
 
 Figures on the SRAMs rest on their typical-only views and are estimates.
 The figures below are release 1.3's, from the sign-off and own checks of run
@@ -115,10 +132,21 @@ A stage is redone when the content of its inputs or its settings changes.
 
 ## Open items
 
+- Release 1.4 is not signed off. The clock-tree leaf
+  `clknet_leaf_13_g_lane[3].u_lane/clk_stage[2]` drives 15 registers over
+  91 um, and `start2[0]_reg`, 65 um from the leaf buffer, sees 79.9 ps of
+  clock slew at TT against 60 ps (run r20). The leaf must be split in the
+  clock-tree stage or by the ECO; no run has tried either. The record's
+  `max_delays_ns` and `wire_length_um` are renewed with `--record` once a
+  build signs off, and a release run from an empty folder follows.
+- Run r20's build is not from an empty folder at one commit: its ECO stage
+  stopped on ODB-1200 at 79d1fe6 and was built again at cbe6bd5 on the
+  kept route database.
 - The ECO's router finds no access point on
   `g_lane[2].u_lane/block[53]_reg/SI` (DRT-1231) in the first attempt of
   every release 1.3 build (r15, r16, r17), on a scan net that the ECO did
-  not touch. The stage names such pins and runs once more with their nets
+  not touch, and on `u_scoreboard/gm_data[173]_reg/D` in release 1.4's r20,
+  where the retry also routed clean (219, 172, 169, 0 markers). The stage names such pins and runs once more with their nets
   unrouted from the start, which routed clean in r17 (251, 189, 189, 0
   markers); after that it would route every net again on its guides
   (`flow/eco_run.sh`), a step that has never run. Why the first attempt
@@ -143,7 +171,10 @@ A stage is redone when the content of its inputs or its settings changes.
   drop moves with x only where a strap crosses a pad edge, so x 4.5 um
   stands for x 3.0 to 4.66 um, an argument from the grid's geometry. The
   final database reads 0.2 points below the route database at the same
-  alignment and node, a difference not looked into.
+  alignment and node, a difference not looked into. On release 1.4's
+  route database (run r20) 21 of the window's alignments read VDD 1.39% to
+  1.75% and VSS 0.79% to 1.30%, with the VDD worst at (5, 20) um
+  (`runs/r20-sweep-window.rst`); six at x 5 um were not run.
 - The locked limits' note on SRAM power describes release 1.2. With gated
   clocks a decision buffer draws 1.28 mW on the workload, below the
   specified 1.5 mW, so the sign-off's IR check alone no longer covers the
@@ -174,9 +205,22 @@ A stage is redone when the content of its inputs or its settings changes.
   equivalent by arithmetic: bit 8 is never 1 for QP mod 6 from 0 to 4, and
   for QP mod 6 = 5 clearing it never borrows into the bits that the
   quotient keeps (doc/design_review.rst, "Surviving mutants"). The check's
-  equivalence proof did not finish in its time in r14, where it counted as
-  a survivor, and finished in r17 (29 of 30 caught, 2 proved equivalent, 1
-  set aside by rule).
+  equivalence proof did not finish in its time in r14 and r20, where it
+  counted as a survivor, and finished in r17 (29 of 30 caught, 2 proved
+  equivalent, 1 set aside by rule).
+- Control mutant 104 (``drain_tag`` and ``drain_lanes`` loaded on every
+  request again) survives. It is equivalent: they are read only in the
+  cycle after a surplus request is taken, in which no request is taken and
+  the surplus answer always issues (doc/design_review.rst, "Surviving
+  mutants").
+- The interface note does not say whether a MISSING request of an order
+  beyond the NOHALF window waits with its order. The RTL answers every
+  MISSING request with zeros when it reaches the head, while the bench
+  expects the whole order to wait; no run sends such a request.
+- The bench's latency check times the first answer of an order also when
+  the previous order's last answer was taken in cycle t + 9 or t + 10,
+  where the interface note allows t + 12. It is stricter than the note
+  there, and no run has tripped it.
 - A commit in flight at a core reset is either applied or lost. Software
   commits again after a core reset.
 - The verdict latency is counted to the decision buffer's write stage (the
