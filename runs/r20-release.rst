@@ -115,8 +115,9 @@ failed:
 - Record: the 800 ps of the reset-mask bound are the whole change of
   ``max_delays_ns``, and the new layout routes 2.2% less wire.
 
-The four items are rows of ``signoff/pending``, so the same build reads
-``SIGNOFF OPEN``.
+The four items are rows of ``signoff/pending``. With them, ``signoff run
+signoff/azb.toml`` on the same build gave ``SIGNOFF OPEN``: 27 passed, open
+clocks and record, the same five not applicable.
 
 .. list-table::
    :header-rows: 1
@@ -160,8 +161,10 @@ Own checks
 chains), ``check-vt`` (SLVT 3.5%, 2,010 of 57,331), ``check-fanout`` (15)
 and ``check-views`` (largest difference 5.30 ps, ``ring_out_data[4]``)
 passed. ``check-clock``: clk at SS 237.9 to 305.4 ps, skew 67.4 ps; at FF
-156.8 to 199.6 ps, skew 42.8 ps; pass. The rest of the own checks had not
-finished when this record was written.
+156.8 to 199.6 ps, skew 42.8 ps; pass. ``check-ir-share`` with the
+specified SRAM power (1.5 and 0.8 mW): VDD 1.53%, VSS 1.14%; pass. Every
+bad input failed with the line that names its fault. ``make signoff``
+exited 2 on the sign-off's verdict alone.
 
 IR sweep
 --------

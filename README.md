@@ -32,8 +32,8 @@ in the held bank's enable) and sets the ring reset-mask bound to 7200 ps
 with 27 checks passing: two clock pins of one clock-tree leaf in lane 3
 reach 79.9 ps of slew at TT against 60 ps, and two recorded figures moved
 with the changes (the reset-mask bound and 2.2% less wire). Those four
-items stand in `signoff/pending`, so the verdict on that build is
-`SIGNOFF OPEN`. Setup is +14.3 ps and hold +4.3 ps there, the workload
+items stand in `signoff/pending`, and with them the sign-off of that
+build gave `SIGNOFF OPEN` (27 passed, open clocks and record). Setup is +14.3 ps and hold +4.3 ps there, the workload
 power 34.03 mW.
 
 Release 1.3: Release commit e257641, run r18:
