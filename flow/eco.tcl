@@ -68,7 +68,64 @@ dict for {pin lead} [synchronizer_leads] {
     }
 }
 
-if {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN) && ![llength $late_pins]} {
+# CLOCK LEAF SLEW
+# The tree builder's clusters can leave a register far out on a leaf net: in
+# run r20 the leaf clknet_leaf_13 of lane 3's clk_stage[2] gate drove 15
+# registers spread over 91 um, and start2[0]_reg, 65 um from the leaf buffer
+# at the end of the net's longest branch, read 79.9 ps at TT against the
+# limit of 60 (87.7 ps at SS). Each leaf net with a register clock pin over
+# ECO_CLOCK_SLEW at the slow corner is split once: the worst pin and the
+# net's other register pins within ECO_CLOCK_GROUP_RADIUS of it move to a new
+# leaf buffer, a copy of the net's driver on the driver's own input net. It is
+# placed midway between the old buffer and the moved pins, so that the
+# branch that the input net gains and the new leaf net share the length, and
+# it adds no buffer in series: the moved pins keep the tree's depth. Cutting
+# the far branch off also relieves the pins that stay on the old net, which
+# saw the branch's load. A placement estimate on run r20's database gave the
+# moved pin 20 to 36 ps and the pins left on the net under 40 ps at SS, with
+# the other leaves of the same input net 3 to 6 ps later.
+proc register_clock_pin {iterm} {
+    if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} {
+        return 0
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        return 0
+    }
+    return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"}]
+}
+proc iterm_xy {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc slow_slew {iterm} {
+    return [get_property [get_pins [$iterm getName]] slew_max]
+}
+set clock_splits {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set worst ""
+    set worst_slew 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[register_clock_pin $iterm]} {
+            set slew [slow_slew $iterm]
+            if {$slew > $worst_slew} {
+                set worst $iterm
+                set worst_slew $slew
+            }
+        }
+    }
+    if {$worst eq "" || $worst_slew <= $::env(ECO_CLOCK_SLEW)} continue
+    if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+        puts "Warning: [$net getName]: [$worst getName] reads $worst_slew ps at SS, and the net is not driven by a buffer; it is not split"
+        continue
+    }
+    dict set clock_splits [$net getName] [list $net $driver $worst $worst_slew]
+}
+if {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN) && ![llength $late_pins] && ![dict size $clock_splits]} {
     puts "routed database meets timing, passed on unchanged"
     write_db $::env(ECO_DB)
     exit
@@ -98,6 +155,46 @@ if {[llength $late_pins]} {
         puts [format "%s leads the mean by %.1f ps after the buffer" $pin $lead]
     }
 }
+# The clock leaves found above are split (CLOCK LEAF SLEW).
+set split_index 0
+set split_nets {}
+dict for {name split} $clock_splits {
+    lassign $split net driver worst worst_slew
+    lassign [iterm_xy $worst] wx wy
+    set group {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {![register_clock_pin $iterm]} continue
+        lassign [iterm_xy $iterm] x y
+        if {abs($x - $wx) + abs($y - $wy) <= $::env(ECO_CLOCK_GROUP_RADIUS) * [$block getDbUnitsPerMicron]} {
+            lappend group $iterm
+            incr sum_x $x
+            incr sum_y $y
+        }
+    }
+    set old_buffer [$driver getInst]
+    set input_net [[$old_buffer findITerm A] getNet]
+    lassign [iterm_xy $driver] dx dy
+    set x [expr {($dx + $sum_x / [llength $group]) / 2}]
+    set y [expr {($dy + $sum_y / [llength $group]) / 2}]
+    set buffer [odb::dbInst_create $block [$old_buffer getMaster] eco_clock_leaf_$split_index]
+    set leaf [odb::dbNet_create $block eco_clock_leaf_net_$split_index]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $leaf
+    foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend split_nets $net $input_net $leaf
+    puts [format "clock leaf %s: %s reads %.1f ps at SS; %d pins move to eco_clock_leaf_%d at (%.2f, %.2f) on %s" \
+        $name [$worst getName] $worst_slew [llength $group] $split_index [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}] [$input_net getName]]
+    incr split_index
+}
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
@@ -127,6 +224,10 @@ foreach inst [$block getInsts] {
             dict set changed [$net getName] $net
         }
     }
+}
+# The nets of a split clock leaf lost or gained pins without a cell's change.
+foreach net $split_nets {
+    dict set changed [$net getName] $net
 }
 # Pins on which an earlier attempt of this stage found no access point: their
 # nets are routed again as well.
@@ -236,3 +337,19 @@ write_db $::env(ECO_DB)
 extract_and_read $::env(STAGE_DIR)/azb_eco.spef
 report_slack $::env(REPORT_DIR)/eco_after.txt
 report_clock_arrivals $::env(REPORT_DIR)/eco_latency.txt
+# Register clock pins over ECO_CLOCK_SLEW at the slow corner after the ECO.
+set channel [open $::env(REPORT_DIR)/eco_clock_slew.txt w]
+set over 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[register_clock_pin $iterm] && [slow_slew $iterm] > $::env(ECO_CLOCK_SLEW)} {
+            puts $channel [format "%s %.1f ps at SS on %s" [$iterm getName] [slow_slew $iterm] [$net getName]]
+            incr over
+        }
+    }
+}
+puts $channel "$over register clock pins over $::env(ECO_CLOCK_SLEW) ps at SS after the ECO"
+close $channel
+puts "ECO: $over register clock pins over $::env(ECO_CLOCK_SLEW) ps at SS"
+

@@ -122,6 +122,13 @@ export SYNC_MAX_LEAD   = 38
 # routes every net again on its guides ('signoff help closing', asap7 at
 # 20,000 cells and more).
 export ECO_ACCESS_RETRIES = 1
+# Sign-off bounds the slew at every register clock pin at TT (60 ps). A leaf
+# net with a register over ECO_CLOCK_SLEW at the slow corner of the routed
+# parasitics is split: the worst pin and the net's pins within
+# ECO_CLOCK_GROUP_RADIUS of it move to a new leaf buffer (flow/eco.tcl, CLOCK
+# LEAF SLEW). At SS the slew reads 1.1 to 1.2 times that at TT (run r20).
+export ECO_CLOCK_SLEW  = 60
+export ECO_CLOCK_GROUP_RADIUS = 25
 
 # FINISH
 # Plain fillers only: decap cells placed after routing can break spacing to
