@@ -219,3 +219,13 @@ typical only.
      - 0 router markers, 0 deck markers beyond stock rules
      - 8,151 (cells, sign-off)
      - r20-release.rst
+   * - r21
+     - cd56058
+     - release 1.4: the ECO stage with the clock-leaf split on r20's route database, and the stages after it; clock slew at TT 46.7 ps; ``--record``, after which nothing failed but the four pending rows, removed in 1c06ed5
+     - +14.2
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0 router markers, 0 deck markers beyond stock rules
+     - 8,151 (cells, sign-off)
+     - r21-eco.rst
