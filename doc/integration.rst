@@ -8,34 +8,54 @@ the same GDS, with the same orientation, bump alignment and timing views.
 The ports and what is seen at them are specified in doc/interface.rst, and
 the floorplan, clocking and power grid are derived in doc/plan.rst.
 
-These notes describe release 1.3, which clocks each SRAM through a clock
-gate enabled by its access. It is signed off: the release run r18 (commit e257641)
-gave SIGNOFF PASS with every own check passing, and ``--release`` passed
-on the same build (SIGNOFF PASS (28 passed, six not applicable)). The sign-off covers R0 at
-one bump alignment inside the window under "Power" only. Release 1.2
-(run r14, commit a38b972) was signed off before it; its figures stand below
-where a row names r14 and the item did not change.
+These notes describe release 1.4, which clocks each SRAM through a clock
+gate enabled by its access. Release 1.4 mends three RTL faults in the error
+rules and the ring reset and sets the ring reset-mask bound to 7200 ps, one
+period beyond the port budgets (doc/design_review.rst, rows R5-1 to R5-4).
+Its ECO also splits a clock leaf on which a register clock pin reads over
+60 ps of slew at SS, and moves the far pins to a copy of the leaf buffer on
+the buffer's own input net (``flow/eco.tcl``, section "CLOCK LEAF SLEW").
 
-Release 1.4 mends three RTL faults in the error rules and the ring reset
-and sets the ring reset-mask bound to one period beyond the port budgets
-(doc/design_review.rst, rows R5-1 to R5-4). The constraints and the
-interface below are release 1.4's. Its first build, run r20, is not signed
-off: one clock-tree leaf misses the clock slew limit at TT
-(runs/r20-release.rst). Until a release 1.4 build signs off, the measured
-figures below stay release 1.3's.
+Run r21 measured the figures below. It built the ECO stage of commit
+cd56058 and everything after it (final, views) at 12 threads, on the route
+database of run r20, which came from an empty build folder at 79d1fe6.
+The stages from synthesis to routing are unchanged in content at cd56058.
+``signoff run signoff/azb.toml --record`` on that build passed 27 checks,
+with five not applicable. ``clocks`` and ``record`` failed only on the four
+rows of ``signoff/pending``, under which nothing failed any more, and the
+rows were removed (commit 1c06ed5). The project's own checks passed on the
+same build (``check-xsim``, ``check-reset-cones``, ``check-scan``,
+``check-clock``, ``check-vt``, ``check-fanout``, ``check-views`` and
+``check-ir-share``), and every bad input failed with the line that names
+its fault. The release run is r22, from a fresh clone of cd56058 with an
+empty build folder at 12 threads, and its route database is byte-identical
+to that of r20.
+
+Release 1.4 is signed off by the release run r22. It built the block again
+from a fresh clone of cd56058 with an empty build folder, and its ECO and
+final databases are byte-identical to r21's. At commit d380252, which moves
+the sign-off's IR feed to the window's worst VDD alignment and changes no
+stage's inputs, ``signoff run signoff/azb.toml --release`` gave SIGNOFF
+PASS (29 passed, five not applicable), and every own check passed
+(runs/r22-release.rst).
+
+The sign-off covers R0 at one bump alignment inside the window under
+"Power" only. Release 1.3 (run r18, commit e257641) is the previous
+signed-off release.
 
 Figures
 -------
 
 Each figure names the run that measured it, and the measured figures stand
-in tables so that they can be updated after each run. Run r17 built
-release 1.3 from an empty folder, and the release run r18 rebuilt it from
-the release commit with the same final database and figures. A figure marked
-"estimate" rests on the SRAM views (``fakeram_256x64`` and
-``fakeram7_256x32``), whose Liberty is typical only and whose power is the
-view's own. That covers every slack, clock arrival, power and IR figure,
-because the clock tree drives the SRAM clock pins and the SRAM arcs and
-currents come from those views. Sizes, pins, chains and latency are exact.
+in tables so that they can be updated after each run. A few figures were
+measured only on release 1.3's layout, by runs r15 and r17 (IR runs at
+alignments that no release 1.4 run has repeated, and extra deck draws).
+They are kept and marked as release 1.3's. A figure marked "estimate" rests
+on the SRAM views (``fakeram_256x64`` and ``fakeram7_256x32``), whose
+Liberty is typical only and whose power is the view's own. That covers
+every slack, clock arrival, power and IR figure, because the clock tree
+drives the SRAM clock pins and the SRAM arcs and currents come from those
+views. Sizes, pins, chains and latency are exact.
 
 Outline and placement
 ---------------------
@@ -57,8 +77,8 @@ Outline and placement
      - 2.16 um on every side
      - frozen outline
    * - utilization
-     - 53.0% at the floorplan; 61.5% after routing in release 1.2
-     - r01, r14
+     - 53.0% at the floorplan; 61.1% in the final database
+     - r01, r21
    * - SRAMs inside
      - four ``fakeram_256x64``, two ``fakeram7_256x32``
      - RTL
@@ -186,7 +206,7 @@ a 50 um square grid, and 16 um pads. The block carries the whole drop from
 the bumps to the cells, so the specification's 2% per rail is spent inside
 the macro, and the chip's drop ahead of the bumps is its own.
 
-Placement rule for all eight copies (release 1.3):
+Placement rule for all eight copies:
 
 - Each copy is placed in R0 so that, in the macro's own frame, chip VDD bump
   centres fall at an x phase of 3.0 to 5.0 um (x = 53 to 55, 103 to 105 and
@@ -195,14 +215,18 @@ Placement rule for all eight copies (release 1.3):
 - Copies in a row therefore step by a multiple of 50 um, plus at most 2 um,
   and stand at least 200 um apart; copies in a column step by a multiple of
   50 um, plus at most 25 um.
-- A copy outside the window is outside the sign-off. Just past its x edge
-  (5.5 um) VDD reaches 2.22%, and at y phases of 0 to 7.5 um 2.36%.
+- A copy outside the window is outside the sign-off. On release 1.3's
+  layout, VDD reached 2.22% just past its x edge (5.5 um, run r17) and
+  2.36% at y phases of 0 to 7.5 um (run r15).
 
-The sign-off charges each SRAM its workload power from its view (about
-1.3 mW with gated clocks), and ``make check-ir-share`` adds the rest up to
-the specification's 1.5 mW per decision buffer and 0.8 mW per issue list.
-``[power]`` feeds at the window's worst VDD alignment among those swept,
-VDD bumps at (55, 45) um.
+The sign-off charges each SRAM its workload power from its view, which with
+gated clocks is 1.28 mW for a decision buffer and 1.26 mW for an issue list
+(run r21), and ``make check-ir-share`` adds the rest up to the
+specification's 1.5 mW per decision buffer and 0.8 mW per issue list.
+``[power]`` feeds at VDD bumps at (55, 20) um, the worst VDD alignment of
+release 1.4's sweep on the route database of runs r20 and r21 (1.75%). On
+the final database it reads 1.65% (run r22), against 1.53% at (5, 45)
+(run r21).
 
 Release 1.2, whose SRAMs drew their views' 3.2 mW, allowed only x = 55,
 105 and 155 um with a free y phase, and dropped up to 4.55% on VDD at other
@@ -211,51 +235,92 @@ x phases (run r13, 51 alignments).
 Release 1.3 bump window
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-Static IR drop of release 1.3, SRAMs at their workload power, estimates
-(``make ir-sweep`` on the route database of run r17, 28 alignments,
-``runs/r17-sweep-window.rst``; sign-off and ``check-ir-share`` on r17's
-final database):
+Static IR drop, SRAMs at their workload power, estimates. Release 1.4:
+``make ir-sweep`` on the route database of runs r20 and r21 at 21
+alignments (``runs/r20-sweep-window.rst``), and the sign-off and
+``check-ir-share`` on r21's final database. Release 1.3: ``make ir-sweep``
+on the route database of run r17 at 28 alignments
+(``runs/r17-sweep-window.rst``), and the sign-off and ``check-ir-share`` on
+r17's final database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 24 19 19 19 19
 
    * - VDD bump phase (x, y), um
-     - VDD
-     - VSS
+     - VDD, release 1.4 (r20, r21)
+     - VSS, release 1.4 (r20, r21)
+     - VDD, release 1.3 (r17)
+     - VSS, release 1.3 (r17)
    * - x 5.0, y 20 to 45, 2.5 um steps
+     - 1.43% (y 32.5) to 1.75% (y 20), at y 20, 22.5, 32.5, 40 and 45
+     - 0.81% (y 40) to 1.30% (y 32.5), the same five
      - 1.48% (y 30) to 1.89% (y 45)
      - 0.96% (y 40) to 1.30% (y 32.5)
    * - x 4.5, y 20 to 45, 2.5 um steps
+     - 1.39% (y 35) to 1.75% (y 20)
+     - 0.79% (y 37.5 and 40) to 1.25% (y 32.5)
      - 1.48% (y 30) to 1.88% (y 45)
      - 1.03% (y 40) to 1.25% (y 32.5)
    * - y 45, x 3.0 to 4.0, 0.5 um steps
+     - 1.56% at each
+     - 1.04% at each
      - 1.88% at each
      - 1.10% at each
+   * - x 3.0, y 20 and 32.5
+     - 1.75% and 1.43%
+     - 1.01% and 1.25%
+     - not run
+     - not run
+   * - sign-off, (5, 20)
+     - 1.65% (r22)
+     - 1.03% (r22)
+     - not run
+     - not run
    * - sign-off, (5, 45)
+     - 1.53% (r21)
+     - 1.14% (r21)
      - 1.69%
      - 1.11%
-   * - specified SRAM power (``check-ir-share``), (5, 45) and (5, 32.5)
-     - 1.70% and 1.37%
-     - 1.11% and 1.27%
+   * - specified SRAM power (``check-ir-share``), (5, 45)
+     - 1.53% (r21)
+     - 1.14% (r21)
+     - 1.70%
+     - 1.11%
+   * - specified SRAM power (``check-ir-share``), (5, 32.5)
+     - not run
+     - not run
+     - 1.37%
+     - 1.27%
    * - outside: x 5.5, y 45
+     - not run
+     - not run
      - 2.22% (eastern VDD pad column off the die)
      - 1.15%
    * - outside: x 5.0, y 17.5 and 47.5
+     - not run
+     - not run
      - 1.93% and 1.97%
      - 1.10%
 
-The sweep reads the route database. On the final database, which differs
-by the ECO's 111 cells and the fill, the sign-off at (5, 45) reads 1.69%
-(11.9 mV) at the same worst node as the sweep's 1.89% (13.2 mV),
-``g_lane[0].u_buffer/hold11848``; the cause of the 0.2 points was not
-looked into, and the sweep's higher figures stand. The
-drop changes with x only where an M9 strap crosses a pad's edge, which
-happens every 2 um (x phases of 0.66 um plus a multiple of 2), so the window
-holds two cases, x 3.0 to 4.66 um and 4.66 to 5.0 um, taken at x 4.5 and
-5.0 um over the whole y range. Not run: x 3.0 to 4.0 um away from y 45 um.
-At y phases of 0 to 7.5 um the southern row of VDD pads lies partly off the
-die, and VDD reached 2.08% to 2.36% (run r15).
+The sweep reads the route database, and the sign-off the final database,
+which differs by the ECO's cells and the fill. In release 1.4 the sign-off
+at (5, 20) reads 1.65% (11.5 mV, run r22) at the same worst node as the
+sweep's 1.75% (12.2 mV), ``clkbuf_4_8_0_g_lane[3].u_lane/clk_input``, and
+at (5, 45) 1.53% (10.7 mV, run r21) at the same worst node as the sweep's
+1.57% (11.0 mV), ``clkbuf_4_0__f_g_lane[0].u_lane/clk_input``. The final
+database of run r21 reads 1.65% at (4.5, 20) as well. In
+release 1.3 the two differed by 0.2 points (1.69% against 1.89%, run r17,
+at ``g_lane[0].u_buffer/hold11848``), a cause not looked into, and the
+sweep's higher figures stand. The drop changes with x only where an M9
+strap crosses a pad's edge, which happens every 2 um (x phases of 0.66 um
+plus a multiple of 2), so the window holds two cases, x 3.0 to 4.66 um and
+4.66 to 5.0 um, taken at x 4.5 and 5.0 um. On release 1.4 x 4.5 um was
+swept over the whole y range, and x 5.0 um was not run at y 25, 27.5, 30,
+35, 37.5 and 42.5 um, where the x 4.5 um twins read 1.39% to 1.60%. On
+release 1.3 x 3.0 to 4.0 um was not run away from y 45 um. At y phases of
+0 to 7.5 um the southern row of VDD pads lies partly off the die, and VDD
+reached 2.08% to 2.36% on release 1.3 (run r15).
 
 Clocks
 ------
@@ -277,34 +342,40 @@ no phase relation between the two clocks.
      - run
      - basis
    * - ``clk`` insertion at SS
-     - 243.0 to 320.2 ps (SRAM pins 312.9 to 320.2 ps)
+     - 237.9 to 305.3 ps (latest an SRAM clock pin, flops up to 302.8 ps)
      - at most 350 ps
-     - r17
+     - r21
      - estimate
    * - ``clk`` insertion at FF
-     - 159.7 to 207.9 ps
+     - 156.8 to 199.5 ps
      -
-     - r17
+     - r21
      - estimate
    * - ``clk`` skew at SS
-     - 77.1 ps
+     - 67.4 ps
      - at most 80 ps
-     - r17
+     - r21
      - estimate
    * - ``clk`` skew at FF
-     - 48.2 ps
+     - 42.7 ps
      -
-     - r17
+     - r21
      - estimate
    * - port skew at SS (port registers from the mean)
-     - 32.3 ps (``u_core_reset/release_n_reg``)
+     - 27.1 ps (``u_core_reset/capture_reg``)
      - at most 44.45 ps
-     - r17
+     - r21
      - estimate
    * - mean arrival at SS, as the port budgets use it
-     - 259.6 ps
+     - 249.7 ps
      -
-     - r17
+     - r21
+     - estimate
+   * - register clock slew at TT
+     - 46.7 ps (``g_lane[2].u_lane/dct.coef10[15]_reg``), the sign-off's
+       limit 60 ps
+     -
+     - r21
      - estimate
    * - ``ring_clk`` insertion and skew
      - reported only
@@ -431,16 +502,16 @@ in and out in shift.
      - run
    * - 0 to 15 (``scan_in[15:0]``, ``scan_out[15:0]``)
      - ``clk``
-     - 466 flops, 467 in chain 15
-     - r17
+     - 466 flops, 467 in chains 3, 7, 11 and 15
+     - r21
    * - 16 (``scan_in[16]``, ``scan_out[16]``)
      - ``ring_clk``
      - 146 flops
-     - r17
+     - r21
 
 All 17 chains shift through in simulation of the placed netlist, which
 holds the chains as the scan stage stitched them (``make check-scan``,
-r17). Only ``func`` and shift are timed. Capture
+r21). Only ``func`` and shift are timed. Capture
 (``scan_en`` low, ``test_mode`` high) is not a timed mode.
 
 Timing margins
@@ -449,7 +520,7 @@ Timing margins
 The chip times each copy flat, where hold inside the block can read a few
 ps worse than in the block alone, because the chip's clock driver and wires
 differ from the block's port model. The ECO on the routed database
-therefore left hold 8 ps past zero at FF.
+therefore repairs hold with an 8 ps margin at its own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -460,32 +531,37 @@ therefore left hold 8 ps past zero at FF.
      - run
      - basis
    * - setup, ``func``, SS
-     - +6.9 ps
-     - r17
+     - +14.2 ps
+     - r21
      - estimate
    * - setup, ``func``, TT / FF
-     - +119.2 / +170.5 ps
-     - r17
+     - +116.1 / +164.3 ps
+     - r21
      - estimate
    * - setup, shift, SS
-     - +1,872.5 ps
-     - r17
+     - +2,124.4 ps
+     - r21
      - estimate
    * - hold, ``func`` and shift, SS / TT / FF
-     - +20.7 / +14.4 / +7.4 ps
-     - r17
+     - +9.2 / +10.2 / +5.5 ps
+     - r21
+     - estimate
+   * - removal at ``u_core_reset/release_n_reg``, ``func`` and shift,
+       SS / TT / FF
+     - +6.3 / +7.2 / +3.6 ps
+     - r21
      - estimate
    * - TNS, every mode and corner
      - 0
-     - r17
+     - r21
      - estimate
 
 These slacks include 25 ps setup and 8 ps hold uncertainty on ``clk``,
 100 ps setup uncertainty on ``ring_clk``, 5% OCV on cells and nets and 10%
 on the SRAMs, with maximum RC at SS and minimum RC at FF. The chip's
 figures compare with these only under the same margins. In its flat timing
-the chip may take up to the setup slack at SS and the hold slack at FF
-inside a copy,
+the chip may take up to the setup slack at SS and the hold and removal
+slack at FF inside a copy,
 for example through a slower transition at ``clk`` than the modelled
 ``BUFx4_ASAP7_75t_L`` or heavier loads at the ports. Beyond that the fix is
 on the chip side, because the macro is placed as it is and is not edited.
@@ -496,13 +572,12 @@ Verdict latency
 The verdict latency is fixed by the pipeline and is the same for every TU
 size: a TU's verdicts reach the decision buffer's write stage 8 cycles after
 the edge that samples its last block at the pins, inside the specification's
-12 (bench ``workload``, ``bench_verdict_latency_cycles``). The transform
-lanes see the answer on the gate-mask stream, where ``gm_valid`` rises
-first in cycle t + 11 for a pair whose odd block was on the pins in cycle t.
-The conditions for that figure are given in the interface note, section
-"Gate-mask stream". The transform lanes
-therefore delay their copy of the residual by 11 cycles, and queue it
-further while an answer is late.
+12 (bench ``workload``, ``bench_verdict_latency_cycles``, run r21). The
+transform lanes see the answer on the gate-mask stream, where ``gm_valid``
+rises first in cycle t + 11 for a pair whose odd block was on the pins in
+cycle t. The conditions for that figure are given in the interface note,
+section "Gate-mask stream". The transform lanes therefore delay their copy
+of the residual by 11 cycles, and queue it further while an answer is late.
 
 Hand-off views
 --------------
@@ -588,8 +663,7 @@ driver's delay, which is the chip's. ``make check-views`` holds each pair to the
 netlist and SPEF under the ``func`` SDC, port group by port group, within
 10 ps: input setup and hold and the latest output times from the late
 view, the earliest output times from the early view. The largest
-differences, Liberty minus netlist in slack, run r17 (views of commit
-247dee2):
+differences, Liberty minus netlist in slack, run r21:
 
 .. list-table::
    :header-rows: 1
@@ -599,17 +673,17 @@ differences, Liberty minus netlist in slack, run r17 (views of commit
      - SS
      - FF
    * - input setup
-     - -4.5 ps (``ring_rst_n``)
-     - +3.8 ps (``res_qp[1]``)
+     - -4.5 ps (``ring_in_data[27]``)
+     - +3.1 ps (``res_qp[5]``)
    * - input hold
-     - +5.2 ps (``scan_in[16]``)
-     - -3.4 ps (``res_first``)
+     - +5.2 ps (``ring_in_data[27]``)
+     - -2.7 ps (``gm_ready``)
    * - latest output time (late view)
-     - +5.3 ps (``scan_out[16]``)
-     - -2.7 ps (``gm_data[218]``)
+     - +5.3 ps (``ring_out_data[4]``)
+     - -2.1 ps (``gm_data[89]``)
    * - earliest output time (early view)
-     - -4.8 ps (``scan_out[16]``)
-     - +3.5 ps (``res_credit``)
+     - -4.8 ps (``ring_out_data[4]``)
+     - +2.8 ps (``gm_valid``)
 
 The specification and the reference model go with the views: doc/plan.rst,
 doc/interface.rst and ``model/azb_ref_pkg.sv``.
@@ -619,22 +693,30 @@ Open items
 
 - Only VDD bumps inside the window (x phase 3.0 to 5.0 um, y phase 20 to
   45 um) and R0 hold 2% as measured (section "Release 1.3 bump window").
-  x 3.0 to 4.0 um was swept at y 45 um only. Other orientations need their
-  own IR sweep.
+  On the route database of runs r20 and r21, x 5.0 um was not run at six
+  of its y phases. On release 1.3's (run r17), x 3.0 to 4.0 um was swept at
+  y 45 um only. Other orientations need their own IR sweep.
 - Detailed routing stops after 13 passes, because the router's
   stubborn-tile pass needed more than the machine's 47 GB twice. Runs r06,
-  r07, r08, r10, r12, r14, r15, r16 and r17 reached 0 markers within them
-  at the route stage.
-- The deck checks 45 of the die's 221 windows in each run. Four more draws
-  on the release 1.3 layout passed, and the five reached 133 windows (run
-  r17). The other 88 were not checked, nor was abutment with the chip.
-- Mutant 16 (issue list 1 write enable stuck at 1) survives. It writes only
-  an entry that has just been read and that the next order rewrites before
-  reading, so no port shows it.
+  r07, r08, r10, r12, r14, r15, r16, r17 and r20 reached 0 markers within
+  them at the route stage. The route database of runs r20 and r21 reached
+  0 after the fifth pass.
+- The deck checks 45 of the die's 221 windows in each run. On the final
+  database of run r21 only that draw ran, and it passed. On release 1.3's
+  layout four more draws passed, and the five reached 133 windows (run
+  r17). The other windows were not checked, nor was abutment with the chip.
+- Mutant 16 (issue list 1 write enable stuck at 1) survives (run r21). It
+  writes only an entry that has just been read and that the next order
+  rewrites before reading, so no port shows it.
 - Mutant 30 (bit 8 of a partial sum of lane 1's QP quotient stuck at 0) is
   equivalent by arithmetic (doc/design_review.rst, "Surviving mutants").
-  The check's equivalence proof did not finish in its time in r14 and did
-  in r17, which counted it equivalent.
+  The check's equivalence proof finished in run r21, which counted it
+  equivalent. It did not finish in its time in runs r14 and r20, which
+  counted the mutant as a survivor.
+- Control mutant 104 (``drain_tag`` and ``drain_lanes`` loaded on every
+  accepted request) survives, and 19 of the 20 control mutants are caught
+  (run r21). It is equivalent under the drain's room rule
+  (doc/design_review.rst, "Surviving mutants").
 - A commit in flight when ``rst_n`` asserts is either applied after the
   reset or lost, never applied in part. Software commits again after a core
   reset.

@@ -668,9 +668,20 @@ leaf, that still gives removal its margin, and timing is repaired again. On
 the same placement (run r16) the synchronizer then led the mean by 31.7 ps
 at the clock-tree stage, with 13.6 ps of removal slack at FF, and the clock
 skew fell from 101.3 to 65.7 ps (estimated parasitics). On the final
-database of run r17 it leads the mean by 32.3 ps at SS, and the clock
-skew is 77.1 ps, set by it and by the SRAM clock pins behind their gates
-(``check-clock``).
+database of run r21 the synchronizers lead the mean by up to 27.1 ps at SS
+(``capture_reg``), and the clock skew is 67.4 ps, set by them and by the
+SRAM clock pins behind their gates (``check-clock``).
+
+The tree builder's sink clusters can leave one register far out on a leaf
+net. In run r20 a leaf of lane 3's stage-2 clock gate drove 15 registers
+spread over 91 um, and the one at the end of its longest branch saw 79.9 ps
+of clock slew at TT, over the sign-off's 60 ps. The ECO therefore splits
+each leaf net that has a register clock pin over 60 ps at SS on the routed
+parasitics. The worst pin and the net's pins within 25 um of it move to a
+copy of the leaf buffer on the same input net, placed midway between the
+old buffer and the moved pins. The moved pins keep the tree's depth, and the
+pins left on the net lose the far branch's load. In run r21 the worst
+register reads 46.7 ps at TT.
 
 Timing margins
 ~~~~~~~~~~~~~~

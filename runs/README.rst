@@ -229,3 +229,13 @@ typical only.
      - 0 router markers, 0 deck markers beyond stock rules
      - 8,151 (cells, sign-off)
      - r21-eco.rst
+   * - r22
+     - cd56058, d380252
+     - release 1.4 release run: fresh clone of cd56058, empty build folder, 12 threads; route, ECO and final databases byte-identical to r20's and r21's; ``signoff run --release`` SIGNOFF PASS at f7080cb and again at d380252 with the IR feed at (5, 20); every own check passed
+     - +14.2
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0 router markers, 0 deck markers beyond stock rules
+     - 8,151 (cells, sign-off)
+     - r22-release.rst

@@ -16,81 +16,67 @@ The block is one flat ASAP7 hard macro, top module `azb_top`, at 1.125 GHz
 (889 ps) at SS 0.63 V 100 C, with about 50,000 placed cells and six SRAMs,
 placed eight times on the chip as it is.
 
-![final layout](runs/r17-final.png)
+![final layout](runs/r21-final.png)
 
-Final layout of release 1.3 (runs r17 and r18): lanes 0 to 3 from red (south) to blue, the scoreboard green,
+Final layout of release 1.4 (runs r21 and r22): lanes 0 to 3 from red (south) to blue, the scoreboard green,
 sequencer and settings purple, the ring node brown, the decision buffers and
 issue lists dark grey and fill light grey.
 
-**Status: release 1.4 is built but not signed off, and release 1.3 is the
-signed-off release.** Release 1.4 mends three RTL faults (a surplus answer
-that took the tag of a later request, an order of a dropped region 256
-regions back answered with a later region's records, and a ring reset term
-in the held bank's enable) and sets the ring reset-mask bound to 7200 ps
-(doc/design_review.rst, rows R5-1 to R5-4). Its first build, run r20
-(commits 79d1fe6 and cbe6bd5, runs/r20-release.rst), gave `SIGNOFF FAIL`
-with 27 checks passing: two clock pins of one clock-tree leaf in lane 3
-reach 79.9 ps of slew at TT against 60 ps, and two recorded figures moved
-with the changes (the reset-mask bound and 2.2% less wire). Those four
-items stand in `signoff/pending`, and with them the sign-off of that
-build gave `SIGNOFF OPEN` (27 passed, open clocks and record). Setup is +14.3 ps and hold +4.3 ps there, the workload
-power 34.03 mW.
+**Status: release 1.4 is signed off.** The release run r22 built it from a
+fresh clone of cd56058 with a new, empty build folder at 12 threads (`make
+views`, 2 h 56 min, peak 21.5 GB). At d380252, which since cd56058 adds
+only the recorded figures, the empty pending list, run records and the IR
+feed point of the sign-off, so that no stage was rebuilt, `signoff run
+signoff/azb.toml --release` gave `SIGNOFF PASS` (29 passed, five not
+applicable). Every own check passed on the same build, `check-ir-share`
+with the new feed point (runs/r22-release.rst). Its route database is
+byte-identical to run r20's, and its ECO and final databases to run r21's.
 
-Release 1.3: Release commit e257641, run r18:
-`make signoff` from a fresh clone with a new, empty build folder at 12
-threads gave `SIGNOFF PASS` (28 checks pass, six are not applicable) and
-exit 0 with every own check passing, in 1:59:40 with a peak of 21.6 GB;
-`signoff run signoff/azb.toml --release` on the same build: SIGNOFF PASS (28 passed, six not applicable). The
-layout is run r17's (the same final database).
-
-Release 1.3 gates each SRAM's clock by its access, the one RTL change since
-the freeze at commit 6494ebf (doc/plan.rst, "RTL freeze"), and brings the
-workload power from 45.84 mW to 34.09 mW (sign-off power check, an estimate
-resting on the SRAMs' abstract views). Its first release runs stopped in the
-ECO stage (r15, r16: DRT-1231, a pin without access point, and a reset
-synchronizer ahead of the port skew). Run r17 rebuilt it from an empty
-folder with both fixed in the flow (runs/r17-release.rst): 0 router
-markers, SIGNOFF OPEN on the record row alone, and one own check,
-`check-views`, over its tolerance by 0.07 ps at one input, which commit
-247dee2 fixed in the views. Release 1.2 (commit a38b972, run r14) was the
-signed-off release before it.
+Release 1.4 mends three RTL faults (a surplus answer that took the tag of a
+later request, an order of a dropped region 256 regions back answered with
+a later region's records, and a ring reset term in the held bank's enable)
+and sets the ring reset-mask bound to 7200 ps (doc/design_review.rst, rows
+R5-1 to R5-4). Its ECO stage splits a clock-tree leaf on which a register
+clock pin reads over 60 ps of slew at SS (`flow/eco.tcl`, section "CLOCK
+LEAF SLEW"). In the first build, run r20, one such leaf in lane 3 gave
+79.9 ps at TT against the sign-off's 60 ps, and with the split the worst
+register reads 46.7 ps (run r21). Release 1.3 (commit e257641, run r18) and
+release 1.2 (commit a38b972, run r14) were signed off before it.
 
 The block has one level, so there is no flat timing across a hierarchy to
 run here. The chip times its eight copies flat.
 
 ## Targets and results
 
-The table gives release 1.3's signed-off figures. Release 1.4's figures of
-run r20 are in runs/r20-release.rst.
-
-Figures on the SRAMs rest on their typical-only views and are estimates.
-The figures below are release 1.3's, from the sign-off and own checks of run
-r17 (commit 594d2e7, views at 247dee2), which the release run r18 repeated
-with the same figures and the same final database, unless the run column says otherwise. Release 1.2's figure
-follows where it differs.
+The figures below are release 1.4's, from the sign-off and own checks of
+run r21, whose ECO and final databases the release run r22 built again
+byte for byte from an empty folder. The release run's sign-off gave the same
+figures, and the IR figures at (5, 20) below are its own. Figures on the SRAMs rest
+on their typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 889 ps, slack >= 0 | +6.89 ps, TNS 0, extracted (release 1.2: +7.9 ps) | r17 |
-| hold at SS, TT and FF | slack >= 0 | +20.7, +14.4, +7.4 ps (release 1.2: +21.7, +13.1, +7.9 ps) | r17 |
-| ring clock | 4.0 ns, asynchronous | met, bounded crossings pass | r17 |
-| modes | `func`, `shift` at 200 MHz | both timed at SS, TT and FF; shift setup +1,872.5 ps | r17 |
-| port skew | port registers within 44.45 ps of the mean | 32.3 ps at SS, 19.7 ps at FF, at the core reset synchronizer (release 1.2: 24.2 and 18.4 ps) | r17 |
-| throughput | 1 block per lane per cycle | 1.0 (`bench_lane_blocks_per_cycle`) | r17, bench `workload` |
-| verdict latency | equal for every TU size, at most 12 cycles | 8 cycles for every size | r17, bench `workload` |
-| placed cells | about 50,000 | 50,310 after placement (r01); 57,871 logic cells with taps, tree and repair buffers | r01, r17 |
-| insertion delay | at most 350 ps to every flop and SRAM clock pin | 243.0 to 320.2 ps at SS (SRAM pins 312.9 to 320.2 ps, behind their clock gates), 159.7 to 207.9 ps at FF | r17 (`check-clock`) |
-| skew | at most 80 ps | 77.1 ps at SS, 48.2 ps at FF (release 1.2: 52.0 and 36.6 ps) | r17 (`check-clock`) |
-| flop fanout | at most 24 | 18 | r17 (`check-fanout`) |
-| SLVT share | at most 35% of cells | 3.4% (1,970 of 57,871) | r17 (`check-vt`) |
-| outline | about 1.3:1 at 53%, frozen | die 163.296 x 125.280 um (20,457.7 um2), core 158.976 x 120.960 um, 1.31:1, 53.0% | r01, r17 |
+| core clock at SS, setup | 889 ps, slack >= 0 | +14.2 ps, TNS 0, extracted | r21 |
+| hold at SS, TT and FF | slack >= 0 | hold +9.2, +10.2, +5.5 ps; removal at the core reset synchronizer +6.3, +7.2, +3.6 ps | r21 |
+| ring clock | 4.0 ns, asynchronous | met, bounded crossings pass | r21 |
+| modes | `func`, `shift` at 200 MHz | both timed at SS, TT and FF; shift setup +2,124.4 ps | r21 |
+| port skew | port registers within 44.45 ps of the mean | 27.1 ps at SS, at the core reset synchronizer, and 16.1 ps at FF | r21 |
+| throughput | 1 block per lane per cycle | 1.0 (`bench_lane_blocks_per_cycle`) | r21, bench `workload` |
+| verdict latency | equal for every TU size, at most 12 cycles | 8 cycles for every size | r21, bench `workload` |
+| placed cells | about 50,000 | 50,310 after placement (r01); 57,336 logic cells with taps, tree and repair buffers | r01, r21 |
+| insertion delay | at most 350 ps to every flop and SRAM clock pin | 237.9 to 305.3 ps at SS (the latest an SRAM pin behind its clock gate), 156.8 to 199.5 ps at FF | r21 (`check-clock`) |
+| skew | at most 80 ps | 67.4 ps at SS, 42.7 ps at FF | r21 (`check-clock`) |
+| clock slew | the sign-off's 60 ps at TT at every register | 46.7 ps (`g_lane[2].u_lane/dct.coef10[15]_reg`) | r21 |
+| flop fanout | at most 24 | 15 | r21 (`check-fanout`) |
+| SLVT share | at most 35% of cells | 3.5% (2,011 of 57,336) | r21 (`check-vt`) |
+| outline | about 1.3:1 at 53%, frozen | die 163.296 x 125.280 um (20,457.7 um2), core 158.976 x 120.960 um, 1.31:1, 53.0% | r01, r21 |
 | pin edges | residual west, gate mask east, link and ring north | as specified | CI (`check_floorplan.tcl` on the placed database) |
-| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M8 over every rail and SRAM supply pin, M9 over the core | r17 |
-| IR drop | at most 2% static per rail, SRAMs at 1.5 and 0.8 mW | sign-off at the window's VDD worst, SRAMs at their workload power (1.28 and 1.26 mW): VDD 1.69%, VSS 1.11%; with the specified SRAM power (`check-ir-share`) 1.70% and 1.11% there, and 1.37% and 1.27% at the window's VSS worst; over the 25 alignments swept inside the bump window VDD 1.48% to 1.89% and VSS 0.96% to 1.30% (route database); all estimates | r17 |
-| power | at most 41.0 mW on the workload (release 1.3) | 34.09 mW, of which the SRAMs 7.64 mW (release 1.2: 45.84 and 19.10 mW); the saving is the SRAMs' (11.46 mW), an estimate on their abstract views | r17 |
-| DRC, LVS | no marker | 0 router markers, 0 deck markers beyond stock rules, LVS pass | r17 |
-| mutants, coverage | sign-off bars | 29 of 30 (2 proved equivalent, 1 set aside; survivor 16) and 20 of 20 caught, 100% lines and branches | r17 |
-| hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | built by `make views`, with an early Liberty view for hold at each corner; `check-views` passes at 247dee2: the abstract against the GDS, input setup and hold and the latest and earliest output times within 10 ps (largest 5.32 ps) | r17 |
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M8 over every rail and SRAM supply pin, M9 over the core | r21 |
+| IR drop | at most 2% static per rail, SRAMs at 1.5 and 0.8 mW | sign-off at the window's VDD worst (5, 20), SRAMs at their workload power (1.28 and 1.26 mW): VDD 1.65%, VSS 1.03%; at (5, 45) VDD 1.53% and VSS 1.14%, and the same with the specified SRAM power (`check-ir-share`, r21); over the 21 alignments swept inside the bump window on the route database VDD 1.39% to 1.75% and VSS 0.79% to 1.30%; all estimates | r20, r21, r22 |
+| power | at most 41.0 mW on the workload | 34.04 mW, of which the SRAMs 7.65 mW, an estimate on their abstract views | r21 |
+| DRC, LVS | no marker | 0 router markers, 0 deck markers beyond stock rules, LVS pass | r21 |
+| mutants, coverage | sign-off bars | 29 of 30 (2 proved equivalent, 1 set aside; survivor 16) and 19 of 20 control mutants (survivor 104) caught, 100% lines and branches | r21 |
+| hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC | built by `make views`, with an early Liberty view for hold at each corner; `check-views` passes: the abstract against the GDS, input setup and hold and the latest and earliest output times within 10 ps (largest 5.30 ps) | r21 |
 
 ## Build and test
 
@@ -132,26 +118,16 @@ A stage is redone when the content of its inputs or its settings changes.
 
 ## Open items
 
-- Release 1.4 is not signed off. The clock-tree leaf
-  `clknet_leaf_13_g_lane[3].u_lane/clk_stage[2]` drives 15 registers over
-  91 um, and `start2[0]_reg`, 65 um from the leaf buffer, sees 79.9 ps of
-  clock slew at TT against 60 ps (run r20). The leaf must be split in the
-  clock-tree stage or by the ECO; no run has tried either. The record's
-  `max_delays_ns` and `wire_length_um` are renewed with `--record` once a
-  build signs off, and a release run from an empty folder follows.
-- Run r20's build is not from an empty folder at one commit: its ECO stage
-  stopped on ODB-1200 at 79d1fe6 and was built again at cbe6bd5 on the
-  kept route database.
 - The ECO's router finds no access point on
   `g_lane[2].u_lane/block[53]_reg/SI` (DRT-1231) in the first attempt of
-  every release 1.3 build (r15, r16, r17), on a scan net that the ECO did
-  not touch, and on `u_scoreboard/gm_data[173]_reg/D` in release 1.4's r20,
-  where the retry also routed clean (219, 172, 169, 0 markers). The stage names such pins and runs once more with their nets
-  unrouted from the start, which routed clean in r17 (251, 189, 189, 0
-  markers); after that it would route every net again on its guides
-  (`flow/eco_run.sh`), a step that has never run. Why the first attempt
-  reaches the pin is a reading, not proven. The retry costs about 15
-  minutes of each build.
+  every release 1.3 build (r15, r16, r17), and on
+  `u_scoreboard/gm_data[173]_reg/D` in every release 1.4 build (r20, r21,
+  r22), each time on a net that the ECO did not touch. The stage names such
+  pins and runs once more with their nets unrouted from the start, which
+  routed clean each time (251, 178, 169, 0 markers in r21 and r22); after
+  that it would route every net again on its guides (`flow/eco_run.sh`), a
+  step that has never run. Why the first attempt reaches the pin is a
+  reading, not proven. The retry costs about 40 minutes of each build.
 - `make check-scan` simulates the chains of the placed netlist. Hold
   buffers that later stages put on scan paths are in the sign-off's timing
   of the shift mode but in no shift simulation.
@@ -162,35 +138,35 @@ A stage is redone when the content of its inputs or its settings changes.
 - The workload reads no decision buffer: every answer comes from the bypass
   registers. The buffers' read power and the read path's activity are not
   in the power figure.
-- The bump window of release 1.3 (VDD bumps at x phase 3.0 to 5.0 um, that
-  is x = 53 to 55, 103 to 105 and 153 to 155 um of the die, and y phase 20
-  to 45 um) rests on 25 IR runs inside it on the route database of run r17
-  (VDD 1.48% to 1.89%, VSS 0.96% to 1.30%) and on the sign-off and
-  `check-ir-share` on the final database at the VDD worst (5, 45) and the
-  VSS worst (5, 32.5). x 3.0 to 4.0 um was swept at y 45 um only; the
-  drop moves with x only where a strap crosses a pad edge, so x 4.5 um
-  stands for x 3.0 to 4.66 um, an argument from the grid's geometry. The
-  final database reads 0.2 points below the route database at the same
-  alignment and node, a difference not looked into. On release 1.4's
-  route database (run r20) 21 of the window's alignments read VDD 1.39% to
-  1.75% and VSS 0.79% to 1.30%, with the VDD worst at (5, 20) um
-  (`runs/r20-sweep-window.rst`); six at x 5 um were not run.
+- The bump window (VDD bumps at x phase 3.0 to 5.0 um, that is x = 53 to
+  55, 103 to 105 and 153 to 155 um of the die, and y phase 20 to 45 um)
+  rests for release 1.4 on 21 IR runs inside it on the route database of
+  run r20 (VDD 1.39% to 1.75%, VSS 0.79% to 1.30%,
+  `runs/r20-sweep-window.rst`), on three runs on the final database of run
+  r21 (VDD 1.53% to 1.65%, `runs/r22-release.rst`), and on the sign-off and
+  `check-ir-share` at the VDD worst, (5, 20). Six alignments at x 5 um (y 25
+  to 42.5 um) were not run, and x 3.0 to 4.0 um only at y 45 um and x 3.0
+  um at y 20 and 32.5 um. The drop moves with x only where a strap crosses
+  a pad edge, so x 4.5 um stands for x 3.0 to 4.66 um, an argument from
+  the grid's geometry. The sweep's VSS worst, (5, 32.5) at 1.30%, was not
+  run on the final database.
 - The locked limits' note on SRAM power describes release 1.2. With gated
   clocks a decision buffer draws 1.28 mW on the workload, below the
   specified 1.5 mW, so the sign-off's IR check alone no longer covers the
   specified SRAM power. `make check-ir-share` covers it.
-- Outside the window VDD misses: 2.22% at x phase 5.5 um, where the
-  eastern column of VDD pads leaves the die, and 2.08% to 2.36% at y phases
-  of 0 to 7.5 um, where the southern row does (runs r15 and r17). Release
+- Outside the window VDD misses on release 1.3's layout: 2.22% at x phase
+  5.5 um, where the eastern column of VDD pads leaves the die, and 2.08% to
+  2.36% at y phases of 0 to 7.5 um, where the southern row does (runs r15
+  and r17). No release 1.4 run measured outside the window. Release
   1.2, with the SRAMs' ungated 3.2 mW, held 2% only at x phase 5 um.
-- `make check-clock` leaves 2.9 ps of the 80 ps skew at SS (77.1 ps): the
-  SRAM clock pins behind their gates are the latest sinks (320.2 ps) and
-  the core reset synchronizer, tapped early for removal, the earliest
-  (243.0 ps).
+- `make check-clock` leaves 12.6 ps of the 80 ps skew at SS (67.4 ps,
+  run r21): the SRAM clock pins behind their gates are the latest sinks
+  (305.3 ps) and the core reset synchronizer, tapped early for removal, the
+  earliest (237.9 ps).
 - Detailed routing stops after 13 passes, because the router's stubborn-tile
   pass needed more than the machine's 47 GB twice. Runs r06, r07, r08, r10,
-  r12, r14, r15, r16 and r17 reached 0 markers within them at the route
-  stage, so the cap was not raised.
+  r12, r14, r15, r16, r17 and r20 reached 0 markers within them at the
+  route stage, so the cap was not raised.
 - The deck runs on 45 of the die's 221 windows. On release 1.3's layout
   four more draws (seeds 2 to 5) passed too (run r17), and together the
   five reached 133 of the windows; the other 88 were not checked. On
@@ -206,8 +182,8 @@ A stage is redone when the content of its inputs or its settings changes.
   for QP mod 6 = 5 clearing it never borrows into the bits that the
   quotient keeps (doc/design_review.rst, "Surviving mutants"). The check's
   equivalence proof did not finish in its time in r14 and r20, where it
-  counted as a survivor, and finished in r17 (29 of 30 caught, 2 proved
-  equivalent, 1 set aside by rule).
+  counted as a survivor, and finished in r17 and r21 (29 of 30 caught, 2
+  proved equivalent, 1 set aside by rule).
 - Control mutant 104 (``drain_tag`` and ``drain_lanes`` loaded on every
   request again) survives. It is equivalent: they are read only in the
   cycle after a surplus request is taken, in which no request is taken and
@@ -226,6 +202,8 @@ A stage is redone when the content of its inputs or its settings changes.
 - The verdict latency is counted to the decision buffer's write stage (the
   pack register), which every block reaches 8 cycles after the pins. An even
   4x4 block's verdict is written to the SRAM with its odd partner.
-- Hold inside the block at FF has 7.4 ps of margin at sign-off, against the
-  ECO's 8 ps target at its own extraction. The chip's flat timing of the
-  copies must confirm it.
+- At FF the block keeps 5.5 ps of hold margin and 3.6 ps of removal margin
+  at the core reset synchronizer (`rst_n` to `release_n_reg`) at sign-off
+  (run r21), against the ECO's 8 ps hold target at its own extraction. Flat
+  timing inside a block can read 4 to 6 ps worse than the block alone, so
+  the chip's flat timing of the copies must confirm both.
