@@ -277,6 +277,11 @@ r17's final database.
      - 1.03% (r22)
      - not run
      - not run
+   * - specified SRAM power (``check-ir-share``), (5, 20)
+     - 1.65% (r22)
+     - 1.03% (r22)
+     - not run
+     - not run
    * - sign-off, (5, 45)
      - 1.53% (r21)
      - 1.14% (r21)
@@ -702,9 +707,10 @@ Open items
   them at the route stage. The route database of runs r20 and r21 reached
   0 after the fifth pass.
 - The deck checks 45 of the die's 221 windows in each run. On the final
-  database of run r21 only that draw ran, and it passed. On release 1.3's
-  layout four more draws passed, and the five reached 133 windows (run
-  r17). The other windows were not checked, nor was abutment with the chip.
+  database of run r21 two more draws (seeds 2 and 3) passed, and the three
+  reached 100 windows. On release 1.3's layout five draws reached 133
+  windows (run r17). The other windows were not checked, nor was abutment
+  with the chip.
 - Mutant 16 (issue list 1 write enable stuck at 1) survives (run r21). It
   writes only an entry that has just been read and that the next order
   rewrites before reading, so no port shows it.

@@ -121,7 +121,10 @@ figures committed, in 1c06ed5.
        19 of 20 (survivor 104)
 
 Routing 0 violations and 0 opens, deck 0 markers beyond the stock rules,
-LVS pass, bench 15 of 15 items, coverage 100% of lines and branches.
+LVS pass, bench 15 of 15 items, coverage 100% of lines and branches. Two
+more deck draws on the final database, ``signoff run --only drc --seed 2``
+and ``--seed 3`` (4 threads each), passed, and with the sign-off's draw
+they reached 100 of the die's 221 windows (``scripts/drc_windows.py``).
 
 Own checks
 ----------

@@ -72,7 +72,7 @@ on their typical-only views and are estimates.
 | outline | about 1.3:1 at 53%, frozen | die 163.296 x 125.280 um (20,457.7 um2), core 158.976 x 120.960 um, 1.31:1, 53.0% | r01, r21 |
 | pin edges | residual west, gate mask east, link and ring north | as specified | CI (`check_floorplan.tcl` on the placed database) |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; M8 over every rail and SRAM supply pin, M9 over the core | r21 |
-| IR drop | at most 2% static per rail, SRAMs at 1.5 and 0.8 mW | sign-off at the window's VDD worst (5, 20), SRAMs at their workload power (1.28 and 1.26 mW): VDD 1.65%, VSS 1.03%; at (5, 45) VDD 1.53% and VSS 1.14%, and the same with the specified SRAM power (`check-ir-share`, r21); over the 21 alignments swept inside the bump window on the route database VDD 1.39% to 1.75% and VSS 0.79% to 1.30%; all estimates | r20, r21, r22 |
+| IR drop | at most 2% static per rail, SRAMs at 1.5 and 0.8 mW | sign-off at the window's VDD worst (5, 20), SRAMs at their workload power (1.28 and 1.26 mW): VDD 1.65%, VSS 1.03%, and the same with the specified SRAM power (`check-ir-share`); at (5, 45) VDD 1.53% and VSS 1.14%, also with the specified SRAM power (r21); over the 21 alignments swept inside the bump window on the route database VDD 1.39% to 1.75% and VSS 0.79% to 1.30%; all estimates | r20, r21, r22 |
 | power | at most 41.0 mW on the workload | 34.04 mW, of which the SRAMs 7.65 mW, an estimate on their abstract views | r21 |
 | DRC, LVS | no marker | 0 router markers, 0 deck markers beyond stock rules, LVS pass | r21 |
 | mutants, coverage | sign-off bars | 29 of 30 (2 proved equivalent, 1 set aside; survivor 16) and 19 of 20 control mutants (survivor 104) caught, 100% lines and branches | r21 |
@@ -167,10 +167,11 @@ A stage is redone when the content of its inputs or its settings changes.
   pass needed more than the machine's 47 GB twice. Runs r06, r07, r08, r10,
   r12, r14, r15, r16, r17 and r20 reached 0 markers within them at the
   route stage, so the cap was not raised.
-- The deck runs on 45 of the die's 221 windows. On release 1.3's layout
-  four more draws (seeds 2 to 5) passed too (run r17), and together the
-  five reached 133 of the windows; the other 88 were not checked. On
-  release 1.2's layout nine draws reached 153.
+- The deck runs on 45 of the die's 221 windows. On release 1.4's final
+  database two more draws (seeds 2 and 3) passed too (run r21), and
+  together the three reached 100 of the windows
+  (`scripts/drc_windows.py`); the other 121 were not checked. On release
+  1.3's layout five draws reached 133 (run r17).
 - Mutant 16 (issue list 1 write enable stuck at 1) survives the bench
   phases aimed at it (lists filled to 256, forced closes, a core reset
   mid-order, back-to-back orders on both lists). It writes only an entry
